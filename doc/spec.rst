@@ -130,6 +130,20 @@ integer bits and b fraction bits.
      - unsigned, 15 fraction bits
      - 16 and 17
 
+The statement of work fixes the 12-bit elements and the 16-bit covariance.
+The other formats follow from the ranges. A steering vector and a basis
+column have unit norm, so every element lies in [-1, 1) and the weighted
+vector (weights at most 1) does too. A covariance entry is a sum of at most
+four products of unit-magnitude elements plus the loading, so three integer
+bits (range [-8, 8)) hold every case with the loading below 4, and larger
+values saturate. Y = R Q has column norms at most the largest eigenvalue of
+R, which is at most its trace, so Y and the projection coefficients take the
+covariance format. The squared norm of a 16-bit column needs 34 bits. The
+inverse square root works on a mantissa in [1, 4) whose reciprocal root lies
+in (0.5, 1], so 15 fraction bits give it more precision than the 11 of the
+result. Pre-adders are one bit wider than their operands so that negating
+-2048 or -32768 cannot overflow.
+
 Two operations appear at every write-back. rnd_s(x) shifts the exact integer
 x right by s bits and rounds to nearest with ties away from zero:
 rnd_s(x) = floor((x + 2^(s-1) - n) / 2^s), where n is 1 for a negative x and
