@@ -29,11 +29,12 @@ module pcu_orth #(
   localparam int PHASES = (MULTIPLIERS + 3) / MULTIPLIERS;
 
   // Projection stages
-  localparam int SUM_STAGE = 3;
+  localparam int PRODUCT_STAGE = 3;
+  localparam int SUM_STAGE = PRODUCT_STAGE + 1;
   localparam int ROUND_STAGE = SUM_STAGE + PHASES;
   localparam int UPDATE_STAGE = ROUND_STAGE + 1;
-  localparam int COMBINE_STAGE = UPDATE_STAGE + 3;
-  localparam int PROJECTION_STAGES = COMBINE_STAGE + PHASES + 1;
+  localparam int RESIDUAL_STAGE = UPDATE_STAGE + PRODUCT_STAGE + 1;
+  localparam int PROJECTION_STAGES = RESIDUAL_STAGE + PHASES + 1;
   localparam int SOURCE_STAGES = UPDATE_STAGE + PHASES - 1;
 
   // Normalization stages
@@ -419,30 +420,37 @@ module pcu_orth #(
     end
   end
 
-  // Round the projection coefficient
+  // Round the projection coefficient. The sum of its parts for the first
+  // multiplier is formed while the lanes load, to keep it off the rounding
+  // path.
   logic signed [32:0] coefficient_real_sum;
   logic signed [32:0] coefficient_imag_sum;
-  logic signed [15:0] rounded_real;
-  logic signed [15:0] rounded_imag;
+  logic signed [15:0] coefficient_real;
+  logic signed [15:0] coefficient_imag;
   logic signed [16:0] coefficient_sum;
-  logic signed [16:0] coefficient_real;
-  logic signed [16:0] coefficient_imag;
-
-  assign rounded_real = round_wide(34'(coefficient_real_sum));
-  assign rounded_imag = round_wide(34'(coefficient_imag_sum));
 
   always_ff @(posedge work_clk) begin
     if (projection_valid[ROUND_STAGE]) begin
-      coefficient_sum <= 17'(rounded_real) + 17'(rounded_imag);
-      coefficient_real <= 17'(rounded_real);
-      coefficient_imag <= 17'(rounded_imag);
+      coefficient_real <= round_wide(34'(coefficient_real_sum));
+      coefficient_imag <= round_wide(34'(coefficient_imag_sum));
     end
   end
 
+  assign coefficient_sum = 17'(coefficient_real) + 17'(coefficient_imag);
+
   // Complex multipliers, three-multiplication form
-  logic signed [29:0] first_products [MULTIPLIERS];
-  logic signed [29:0] second_products [MULTIPLIERS];
-  logic signed [29:0] third_products [MULTIPLIERS];
+  logic combine_load;
+  logic signed [30:0] combined_real [MULTIPLIERS];
+  logic signed [30:0] combined_imag [MULTIPLIERS];
+
+  always_comb begin
+    combine_load = 1'b0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (projection_valid[PRODUCT_STAGE+phase] || projection_valid[UPDATE_STAGE+PRODUCT_STAGE+phase]) begin
+        combine_load = 1'b1;
+      end
+    end
+  end
 
   for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_lane
     localparam int LATER = MULTIPLIERS + lane;
@@ -478,8 +486,8 @@ module pcu_orth #(
           wide_imag <= -17'(vector_imag);
         end else begin
           wide_sum <= coefficient_sum;
-          wide_real <= coefficient_real;
-          wide_imag <= coefficient_imag;
+          wide_real <= 17'(coefficient_real);
+          wide_imag <= 17'(coefficient_imag);
         end
         narrow_real <= 13'(basis_real);
         narrow_difference <= 13'(basis_imag) - 13'(basis_real);
@@ -522,9 +530,13 @@ module pcu_orth #(
       .product(third_product)
     );
 
-    assign first_products[lane] = first_product;
-    assign second_products[lane] = second_product;
-    assign third_products[lane] = third_product;
+    // Combine the products into real and imaginary parts
+    always_ff @(posedge work_clk) begin
+      if (combine_load) begin
+        combined_real[lane] <= 31'(first_product) - 31'(third_product);
+        combined_imag[lane] <= 31'(first_product) + 31'(second_product);
+      end
+    end
   end
 
   // Sum the coefficient products. The imaginary part is negated because the
@@ -548,8 +560,8 @@ module pcu_orth #(
     partial_imag = '0;
     for (int lane = 0; lane < MULTIPLIERS; lane++) begin
       if (!sum_later || MULTIPLIERS + lane < 4) begin
-        partial_real = partial_real + 33'(first_products[lane]) - 33'(third_products[lane]);
-        partial_imag = partial_imag + 33'(first_products[lane]) + 33'(second_products[lane]);
+        partial_real = partial_real + 33'(combined_real[lane]);
+        partial_imag = partial_imag + 33'(combined_imag[lane]);
       end
     end
   end
@@ -574,7 +586,7 @@ module pcu_orth #(
 
   for (genvar k = 0; k < 4; k++) begin : g_element
     localparam int LANE = k % MULTIPLIERS;
-    localparam int COMBINE = COMBINE_STAGE + k / MULTIPLIERS;
+    localparam int RESIDUAL = RESIDUAL_STAGE + k / MULTIPLIERS;
 
     logic [CONTEXTS-1:0][3:0] old_select;
     logic [31:0] old_read;
@@ -584,10 +596,10 @@ module pcu_orth #(
     logic signed [33:0] residual_real;
     logic signed [33:0] residual_imag;
 
-    // Fetch the element a cycle early, while the products settle
+    // Fetch the element a cycle early, while the products are combined
     always_ff @(posedge clk) begin
-      old_select <= word_select(projection_valid_next[COMBINE-1], projection_context_next[COMBINE-1],
-                                projection_column_next[COMBINE-1]);
+      old_select <= word_select(projection_valid_next[RESIDUAL-1], projection_context_next[RESIDUAL-1],
+                                projection_column_next[RESIDUAL-1]);
     end
 
     always_comb begin
@@ -600,7 +612,7 @@ module pcu_orth #(
     end
 
     always_ff @(posedge work_clk) begin
-      if (projection_valid[COMBINE-1]) begin
+      if (projection_valid[RESIDUAL-1]) begin
         old_word <= old_read;
       end
     end
@@ -609,15 +621,15 @@ module pcu_orth #(
     assign old_imag = old_word[31:16];
 
     always_ff @(posedge work_clk) begin
-      if (projection_valid[COMBINE]) begin
-        residual_real <= (34'(old_real) <<< 11) - 34'(first_products[LANE]) + 34'(third_products[LANE]);
-        residual_imag <= (34'(old_imag) <<< 11) - 34'(first_products[LANE]) - 34'(second_products[LANE]);
+      if (projection_valid[RESIDUAL]) begin
+        residual_real <= (34'(old_real) <<< 11) - 34'(combined_real[LANE]);
+        residual_imag <= (34'(old_imag) <<< 11) - 34'(combined_imag[LANE]);
       end
     end
 
-    assign update_write[k] = projection_valid[COMBINE+1];
-    assign update_context[k] = projection_context[COMBINE+1];
-    assign update_column[k] = projection_column[COMBINE+1];
+    assign update_write[k] = projection_valid[RESIDUAL+1];
+    assign update_context[k] = projection_context[RESIDUAL+1];
+    assign update_column[k] = projection_column[RESIDUAL+1];
     assign update_value[k] = {round_wide(residual_imag), round_wide(residual_real)};
   end
 
