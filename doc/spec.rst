@@ -453,7 +453,9 @@ Each domain has its own asynchronous active-low reset, `rst_core_n` and
 `rst_ctrl_n`. In `pcu_reset_sync` the reset is asserted asynchronously into a
 two-stage synchroniser, whose output passes through two plain flip-flops of
 the same domain. The second of these drives every synchronous reset of the
-domain, so both assertion and release are aligned to the clock. Every other
+domain, so both assertion and release are aligned to the clock. In scan mode
+(`scan_mode` high) the output is held inactive, so that the chains shift and
+capture whatever the reset pins do. Every other
 register resets synchronously, because ASAP7's scan flip-flops have no
 asynchronous reset.
 
