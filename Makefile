@@ -1,0 +1,106 @@
+# Possumhaw-PCU build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES = 8
+BUILD ?= build/pcu
+RTL_DIR ?= rtl
+
+RESULTS = $(BUILD)/results/asap7/pcu/base
+LOGS = $(BUILD)/logs/asap7/pcu/base
+STAMPS = $(BUILD)/stamps
+
+# Yosys would map every flop to DFFHQx4, which has no scan twin. The platform
+# overwrites DONT_USE_CELLS, so the full list goes on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE)'
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place cts route final ci-flow check-floorplan check-floorplan-fault FORCE
+all: place
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# Input stamps
+# Each stamp holds a hash of what its stage reads, the previous stamp
+# included, and is rewritten only when that hash changes. A stage is redone
+# when its stamp is newer than its database.
+synth_config = sed '/^\# floorplan$$/,$$d' flow/config.mk
+config_section = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' flow/config.mk
+
+define write_stamp
+@mkdir -p $(STAMPS)
+@{ $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call write_stamp, cat $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/*.sdc; \
+	  $(synth_config); echo '$(DONT_USE)'; yosys -V)
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call write_stamp, cat $< flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl; \
+	  $(call config_section,floorplan,placement))
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call write_stamp, cat $< flow/scan_stitch.tcl flow/connect_supplies.tcl; \
+	  $(call config_section,placement,clock tree))
+
+# Stages
+# OpenSTA's Verilog reader rejects the signed port declarations that Yosys
+# writes for kept modules, so the keyword is dropped from the mapped netlist,
+# where it has no meaning.
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	sed -i -E 's/^(\s*(input|output|inout|wire|reg)) signed /\1 /' $(RESULTS)/1_2_yosys.v
+	$(ORFS) do-1_synth
+	@grep "Chip area for top module" $(BUILD)/reports/asap7/pcu/base/synth_stat.txt || true
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts route final:
+	@echo "The $@ stage is not part of the flow yet." >&2
+	@exit 1
+
+# Floorplan and scan check
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+check-floorplan: $(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+# Show that the check catches a damaged floorplan and a wrong layer setting
+check-floorplan-fault: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=tests/cases/floorplan_faults.tcl \
+	  FAULT_INPUT=$(abspath $(RESULTS)/3_3_place_gp.odb) FAULT_OUTPUT=$(abspath $(BUILD)/floorplan_faults.odb) \
+	  RUN_LOG_NAME_STEM=floorplan_faults
+	@if $(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl CHECK_ODB=$(abspath $(BUILD)/floorplan_faults.odb) \
+	    MAX_ROUTING_LAYER=M8 RUN_LOG_NAME_STEM=check_floorplan_faults > $(BUILD)/check_floorplan_faults.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a damaged floorplan"; exit 1; fi
+	@for fault in "orientation u_fb_mem1" "fb_out_data\[5\]" "MAX_ROUTING_LAYER" "scan chain"; do \
+	  grep -q "FAIL.*$$fault" $(BUILD)/check_floorplan_faults.log || { echo "FAIL: missed $$fault"; exit 1; }; \
+	  echo "caught: $$fault"; done
+	@echo "PASS: the floorplan check fails on the damaged floorplan"
+
+# Continuous integration: synthesis through global placement
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	@echo "Looking for constraints that match nothing"
+	@! grep -HE "STA-[0-9]+\] .*' not found\.|no valid objects" $(LOGS)/2_1_floorplan.log $(LOGS)/3_3_place_gp.log
+	@echo "Looking for unconstrained endpoints"
+	@! grep -H "unconstrained endpoints\|unclocked register" $(LOGS)/2_1_floorplan.log
+	signoff run signoff/pcu.toml --early $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb

@@ -1,0 +1,58 @@
+# Possumhaw-PCU flow settings
+
+export DESIGN_NAME = pcu
+export DESIGN_NICKNAME = pcu
+export PLATFORM = asap7
+
+RTL_DIR ?= rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE = constraints/pcu_flow.sdc
+
+# Slang reads every file at once, so the package needs no place in the order.
+export SYNTH_HDL_FRONTEND = slang
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                        $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# threshold voltages, the first for flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# signal layers, M8 and M9 being left to the chip's straps
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# corners for timing repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# ABC's area script maps for delay here. It met the core period at placement
+# where the speed script missed by 146 ps, for 14% more cells.
+export ABC_AREA = 1
+# The SDC creates its clocks in a file it sources, where the flow does not
+# look for the period.
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.4
+export CORE_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
+

@@ -1,0 +1,3 @@
+# Supply connections of cells added by repair
+
+global_connect

@@ -1,0 +1,35 @@
+# Floorplan faults for the floorplan check
+
+read_db $::env(FAULT_INPUT)
+set block [ord::get_db_block]
+
+# Turn one user memory so that its pins face the east column's back
+set memory [$block findInst u_fb_mem1/u_ram]
+$memory setPlacementStatus PLACED
+$memory setOrient MY
+$memory setPlacementStatus FIRM
+puts "Mirrored [$memory getName]"
+
+# Move one forwarded pin a track above its west twin
+set bpin [lindex [[$block findBTerm fb_out_data\[5\]] getBPins] 0]
+set shape [lindex [$bpin getBoxes] 0]
+set layer [$shape getTechLayer]
+set rect [list [$shape xMin] [expr {[$shape yMin] + 48}] [$shape xMax] [expr {[$shape yMax] + 48}]]
+odb::dbBox_destroy $shape
+odb::dbBox_create $bpin $layer {*}$rect
+puts "Moved fb_out_data\[5\] up by 48 nm"
+
+# Cut the third chain after its first flop
+foreach iterm [[[$block findBTerm scan_in\[2\]] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
+}
+set next [[$first findITerm QN] getNet]
+foreach iterm [$next getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    $iterm disconnect
+    puts "Cut chain 2 at [[$iterm getInst] getName]"
+    break
+  }
+}
+
+write_db $::env(FAULT_OUTPUT)
