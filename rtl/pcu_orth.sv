@@ -29,18 +29,19 @@ module pcu_orth #(
   localparam int PHASES = (MULTIPLIERS + 3) / MULTIPLIERS;
 
   // Projection stages
-  localparam int PRODUCT_STAGE = 3;
+  localparam int PRODUCT_STAGE = 4;
   localparam int SUM_STAGE = PRODUCT_STAGE + 1;
-  localparam int ROUND_STAGE = SUM_STAGE + PHASES;
+  localparam int ROUND_STAGE = SUM_STAGE + 1 + PHASES;
   localparam int UPDATE_STAGE = ROUND_STAGE + 1;
   localparam int RESIDUAL_STAGE = UPDATE_STAGE + PRODUCT_STAGE + 1;
   localparam int PROJECTION_STAGES = RESIDUAL_STAGE + PHASES + 1;
   localparam int SOURCE_STAGES = UPDATE_STAGE + PHASES - 1;
 
   // Normalization stages
-  localparam int NORM_STAGE = 3;
-  localparam int SCALE_STAGE = 10;
-  localparam int NORMALIZATION_STAGES = 14;
+  localparam int SQUARE_STAGE = 3;
+  localparam int NORM_STAGE = SQUARE_STAGE + 1;
+  localparam int SCALE_STAGE = 11;
+  localparam int NORMALIZATION_STAGES = 16;
 
   // Projections this far apart would meet on the complex multipliers
   function automatic logic projection_conflict(input int distance);
@@ -82,23 +83,52 @@ module pcu_orth #(
     return 16'((18'(truncated) + 18'(step)) >> 1);
   endfunction
 
-  // Round by s + 4 bits, ties away from zero, and saturate to 12 bits. Both
-  // rounding functions shift first and add the half bit last, which keeps
-  // the carry chain as short as the result. Here the shift s + 3 and the
-  // mask of the bits below it come precomputed.
-  function automatic logic [11:0] round_basis(input logic signed [31:0] value, input logic [4:0] amount,
+  // Shift by s + 3 bits and note the bits below
+  function automatic logic [16:0] shift_basis(input logic signed [31:0] value, input logic [4:0] amount,
                                               input logic [31:0] below);
     logic signed [31:0] truncated;
     logic step;
+    logic high;
+    logic low;
     truncated = value >>> amount;
     step = !value[31] || (value & below) != 32'd0;
-    if (truncated > 32'sd4095 || (truncated == 32'sd4095 && step)) begin
+    high = truncated > 32'sd4095 || (truncated == 32'sd4095 && step);
+    low = truncated < -32'sd4097 || (truncated == -32'sd4097 && !step);
+    return {high, low, step, truncated[13:0]};
+  endfunction
+
+  // Round the shifted value, ties away from zero, and saturate to 12 bits
+  function automatic logic [11:0] round_basis(input logic [16:0] shifted);
+    if (shifted[16]) begin
       return 12'h7ff;
     end
-    if (truncated < -32'sd4097 || (truncated == -32'sd4097 && !step)) begin
+    if (shifted[15]) begin
       return 12'h800;
     end
-    return 12'((14'(truncated) + 14'(step)) >> 1);
+    return 12'((shifted[13:0] + 14'(shifted[14])) >> 1);
+  endfunction
+
+  // Full adder row
+  function automatic logic [1:0][33:0] add_row(input logic [33:0] first, input logic [33:0] second,
+                                               input logic [33:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
+  // Reduce nine rows to two in four full adder levels
+  function automatic logic [1:0][33:0] compress(input logic [8:0][33:0] terms);
+    logic [1:0][33:0] first;
+    logic [1:0][33:0] second;
+    logic [1:0][33:0] third;
+    logic [1:0][33:0] fourth;
+    logic [1:0][33:0] fifth;
+    logic [1:0][33:0] sixth;
+    first = add_row(terms[0], terms[1], terms[2]);
+    second = add_row(terms[3], terms[4], terms[5]);
+    third = add_row(terms[6], terms[7], terms[8]);
+    fourth = add_row(first[0], first[1], second[0]);
+    fifth = add_row(second[1], third[0], third[1]);
+    sixth = add_row(fourth[0], fourth[1], fifth[0]);
+    return add_row(sixth[0], sixth[1], fifth[1]);
   endfunction
 
   // One-hot select of a buffer word
@@ -420,14 +450,11 @@ module pcu_orth #(
     end
   end
 
-  // Round the projection coefficient. The sum of its parts for the first
-  // multiplier is formed while the lanes load, to keep it off the rounding
-  // path.
+  // Round the projection coefficient
   logic signed [32:0] coefficient_real_sum;
   logic signed [32:0] coefficient_imag_sum;
   logic signed [15:0] coefficient_real;
   logic signed [15:0] coefficient_imag;
-  logic signed [16:0] coefficient_sum;
 
   always_ff @(posedge work_clk) begin
     if (projection_valid[ROUND_STAGE]) begin
@@ -436,20 +463,16 @@ module pcu_orth #(
     end
   end
 
-  assign coefficient_sum = 17'(coefficient_real) + 17'(coefficient_imag);
-
   // Complex multipliers, three-multiplication form
-  logic combine_load;
-  logic signed [30:0] combined_real [MULTIPLIERS];
-  logic signed [30:0] combined_imag [MULTIPLIERS];
+  logic operand_load;
+  logic operand_vector;
+  logic signed [29:0] lane_first [MULTIPLIERS];
+  logic signed [29:0] lane_second [MULTIPLIERS];
+  logic signed [29:0] lane_third [MULTIPLIERS];
 
-  always_comb begin
-    combine_load = 1'b0;
-    for (int phase = 0; phase < PHASES; phase++) begin
-      if (projection_valid[PRODUCT_STAGE+phase] || projection_valid[UPDATE_STAGE+PRODUCT_STAGE+phase]) begin
-        combine_load = 1'b1;
-      end
-    end
+  always_ff @(posedge work_clk) begin
+    operand_load <= lane_vector || lane_update;
+    operand_vector <= lane_vector;
   end
 
   for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_lane
@@ -457,20 +480,35 @@ module pcu_orth #(
 
     logic [1:0] element;
     logic present;
-    logic signed [15:0] vector_real;
-    logic signed [15:0] vector_imag;
-    logic signed [11:0] basis_real;
-    logic signed [11:0] basis_imag;
 
     assign element = lane_later ? 2'(LATER) : 2'(lane);
     assign present = !lane_later || LATER < 4;
-    assign vector_real = vector_word[element][15:0];
-    assign vector_imag = vector_word[element][31:16];
-    assign basis_real = basis_word[element][11:0];
-    assign basis_imag = basis_word[element][27:16];
 
-    // Load the conjugated column element for a coefficient, or the rounded
-    // coefficient for an update. The basis element goes on the narrow side.
+    // Select the column element for a coefficient, or the rounded
+    // coefficient for an update, with the basis element
+    logic operand_present;
+    logic signed [15:0] operand_real;
+    logic signed [15:0] operand_imag;
+    logic signed [11:0] operand_basis_real;
+    logic signed [11:0] operand_basis_imag;
+
+    always_ff @(posedge work_clk) begin
+      operand_present <= (lane_vector || lane_update) && present;
+      if ((lane_vector || lane_update) && present) begin
+        if (lane_vector) begin
+          operand_real <= vector_word[element][15:0];
+          operand_imag <= vector_word[element][31:16];
+        end else begin
+          operand_real <= coefficient_real;
+          operand_imag <= coefficient_imag;
+        end
+        operand_basis_real <= basis_word[element][11:0];
+        operand_basis_imag <= basis_word[element][27:16];
+      end
+    end
+
+    // Pre-add, conjugating the column element. The basis element goes on
+    // the narrow side.
     logic signed [16:0] wide_sum;
     logic signed [16:0] wide_real;
     logic signed [16:0] wide_imag;
@@ -479,19 +517,18 @@ module pcu_orth #(
     logic signed [12:0] narrow_sum;
 
     always_ff @(posedge work_clk) begin
-      if ((lane_vector || lane_update) && present) begin
-        if (lane_vector) begin
-          wide_sum <= 17'(vector_real) - 17'(vector_imag);
-          wide_real <= 17'(vector_real);
-          wide_imag <= -17'(vector_imag);
+      if (operand_load && operand_present) begin
+        if (operand_vector) begin
+          wide_sum <= 17'(operand_real) - 17'(operand_imag);
+          wide_imag <= -17'(operand_imag);
         end else begin
-          wide_sum <= coefficient_sum;
-          wide_real <= 17'(coefficient_real);
-          wide_imag <= 17'(coefficient_imag);
+          wide_sum <= 17'(operand_real) + 17'(operand_imag);
+          wide_imag <= 17'(operand_imag);
         end
-        narrow_real <= 13'(basis_real);
-        narrow_difference <= 13'(basis_imag) - 13'(basis_real);
-        narrow_sum <= 13'(basis_real) + 13'(basis_imag);
+        wide_real <= 17'(operand_real);
+        narrow_real <= 13'(operand_basis_real);
+        narrow_difference <= 13'(operand_basis_imag) - 13'(operand_basis_real);
+        narrow_sum <= 13'(operand_basis_real) + 13'(operand_basis_imag);
       end
     end
 
@@ -530,53 +567,144 @@ module pcu_orth #(
       .product(third_product)
     );
 
-    // Combine the products into real and imaginary parts
-    always_ff @(posedge work_clk) begin
-      if (combine_load) begin
-        combined_real[lane] <= 31'(first_product) - 31'(third_product);
-        combined_imag[lane] <= 31'(first_product) + 31'(second_product);
-      end
-    end
+    assign lane_first[lane] = first_product;
+    assign lane_second[lane] = second_product;
+    assign lane_third[lane] = third_product;
   end
 
-  // Sum the coefficient products. The imaginary part is negated because the
-  // lanes form q * conj(y).
-  logic sum_load;
-  logic sum_later;
-  logic signed [32:0] partial_real;
-  logic signed [32:0] partial_imag;
+  // Reduce the coefficient products to a sum and a carry word. Each lane
+  // gives first - third and first + second, and the imaginary rows hold the
+  // negated sum because the lanes form q * conj(y).
+  logic pair_load;
+  logic pair_later;
+  logic [32:0] pair_real_sum;
+  logic [32:0] pair_real_carry;
+  logic [32:0] pair_imag_sum;
+  logic [32:0] pair_imag_carry;
 
   always_comb begin
-    sum_load = 1'b0;
-    sum_later = 1'b0;
+    pair_load = 1'b0;
+    pair_later = 1'b0;
     for (int phase = 0; phase < PHASES; phase++) begin
-      if (projection_valid[SUM_STAGE+phase]) begin
-        sum_load = 1'b1;
-        sum_later = phase != 0;
-      end
-    end
-
-    partial_real = '0;
-    partial_imag = '0;
-    for (int lane = 0; lane < MULTIPLIERS; lane++) begin
-      if (!sum_later || MULTIPLIERS + lane < 4) begin
-        partial_real = partial_real + 33'(combined_real[lane]);
-        partial_imag = partial_imag + 33'(combined_imag[lane]);
+      if (projection_valid[PRODUCT_STAGE+phase]) begin
+        pair_load = 1'b1;
+        pair_later = phase != 0;
       end
     end
   end
 
   always_ff @(posedge work_clk) begin
-    if (sum_load) begin
-      if (sum_later) begin
-        coefficient_real_sum <= coefficient_real_sum + partial_real;
-        coefficient_imag_sum <= coefficient_imag_sum - partial_imag;
-      end else begin
-        coefficient_real_sum <= partial_real;
-        coefficient_imag_sum <= -partial_imag;
+    if (pair_load) begin
+      logic [8:0][33:0] real_terms;
+      logic [8:0][33:0] imag_terms;
+      logic [1:0][33:0] real_rows;
+      logic [1:0][33:0] imag_rows;
+      real_terms = '0;
+      imag_terms = '0;
+      for (int lane = 0; lane < MULTIPLIERS; lane++) begin
+        if (!pair_later || MULTIPLIERS + lane < 4) begin
+          real_terms[2*lane] = 34'(lane_first[lane]);
+          real_terms[2*lane+1] = ~34'(lane_third[lane]);
+          real_terms[8] = real_terms[8] + 34'd1;
+          imag_terms[2*lane] = ~34'(lane_first[lane]);
+          imag_terms[2*lane+1] = ~34'(lane_second[lane]);
+          imag_terms[8] = imag_terms[8] + 34'd2;
+        end
+      end
+      real_rows = compress(real_terms);
+      imag_rows = compress(imag_terms);
+      pair_real_sum <= real_rows[0][32:0];
+      pair_real_carry <= real_rows[1][32:0];
+      pair_imag_sum <= imag_rows[0][32:0];
+      pair_imag_carry <= imag_rows[1][32:0];
+    end
+  end
+
+  // Add the low halves of the rows into the coefficient. Wide sums here are
+  // completed over two cycles, low half then high half, because a carry
+  // chain of more than about 20 bits misses the period after placement.
+  logic low_load;
+  logic low_later;
+  logic [16:0] coefficient_real_low;
+  logic [16:0] coefficient_imag_low;
+  logic [1:0] coefficient_real_carry;
+  logic [1:0] coefficient_imag_carry;
+  logic [15:0] pair_real_high_sum;
+  logic [15:0] pair_real_high_carry;
+  logic [15:0] pair_imag_high_sum;
+  logic [15:0] pair_imag_high_carry;
+
+  always_comb begin
+    low_load = 1'b0;
+    low_later = 1'b0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (projection_valid[SUM_STAGE+phase]) begin
+        low_load = 1'b1;
+        low_later = phase != 0;
       end
     end
   end
+
+  always_ff @(posedge work_clk) begin
+    if (low_load) begin
+      logic [18:0] real_total;
+      logic [18:0] imag_total;
+      real_total = 19'(pair_real_sum[16:0]) + 19'(pair_real_carry[16:0]);
+      imag_total = 19'(pair_imag_sum[16:0]) + 19'(pair_imag_carry[16:0]);
+      if (low_later) begin
+        real_total = real_total + 19'(coefficient_real_low);
+        imag_total = imag_total + 19'(coefficient_imag_low);
+      end
+      coefficient_real_low <= real_total[16:0];
+      coefficient_imag_low <= imag_total[16:0];
+      coefficient_real_carry <= real_total[18:17];
+      coefficient_imag_carry <= imag_total[18:17];
+      pair_real_high_sum <= pair_real_sum[32:17];
+      pair_real_high_carry <= pair_real_carry[32:17];
+      pair_imag_high_sum <= pair_imag_sum[32:17];
+      pair_imag_high_carry <= pair_imag_carry[32:17];
+    end
+  end
+
+  // Add the high halves a cycle later. The low halves move along with them,
+  // because the next projection may already be adding its own.
+  logic high_load;
+  logic high_later;
+  logic [15:0] coefficient_real_high;
+  logic [15:0] coefficient_imag_high;
+  logic [16:0] coefficient_real_final;
+  logic [16:0] coefficient_imag_final;
+
+  always_comb begin
+    high_load = 1'b0;
+    high_later = 1'b0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (projection_valid[SUM_STAGE+1+phase]) begin
+        high_load = 1'b1;
+        high_later = phase != 0;
+      end
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    if (high_load) begin
+      logic [15:0] real_total;
+      logic [15:0] imag_total;
+      real_total = pair_real_high_sum + pair_real_high_carry + 16'(coefficient_real_carry);
+      imag_total = pair_imag_high_sum + pair_imag_high_carry + 16'(coefficient_imag_carry);
+      if (high_later) begin
+        real_total = real_total + coefficient_real_high;
+        imag_total = imag_total + coefficient_imag_high;
+      end
+      coefficient_real_high <= real_total;
+      coefficient_imag_high <= imag_total;
+      coefficient_real_final <= coefficient_real_low;
+      coefficient_imag_final <= coefficient_imag_low;
+    end
+  end
+
+  assign coefficient_real_sum = {coefficient_real_high, coefficient_real_final};
+  assign coefficient_imag_sum = {coefficient_imag_high, coefficient_imag_final};
 
   // Subtract the projection from each element
   logic [3:0] update_write;
@@ -596,10 +724,10 @@ module pcu_orth #(
     logic signed [33:0] residual_real;
     logic signed [33:0] residual_imag;
 
-    // Fetch the element a cycle early, while the products are combined
+    // Fetch the element a cycle before the products arrive
     always_ff @(posedge clk) begin
-      old_select <= word_select(projection_valid_next[RESIDUAL-1], projection_context_next[RESIDUAL-1],
-                                projection_column_next[RESIDUAL-1]);
+      old_select <= word_select(projection_valid_next[RESIDUAL-2], projection_context_next[RESIDUAL-2],
+                                projection_column_next[RESIDUAL-2]);
     end
 
     always_comb begin
@@ -612,7 +740,7 @@ module pcu_orth #(
     end
 
     always_ff @(posedge work_clk) begin
-      if (projection_valid[RESIDUAL-1]) begin
+      if (projection_valid[RESIDUAL-2]) begin
         old_word <= old_read;
       end
     end
@@ -620,10 +748,58 @@ module pcu_orth #(
     assign old_real = old_word[15:0];
     assign old_imag = old_word[31:16];
 
+    // Reduce the element and its products to two rows and add their low
+    // halves. The products are taken from the multipliers, as for the
+    // coefficient.
+    logic [16:0] residual_real_low;
+    logic [16:0] residual_imag_low;
+    logic residual_real_carry;
+    logic residual_imag_carry;
+    logic [16:0] residual_real_high_sum;
+    logic [16:0] residual_real_high_carry;
+    logic [16:0] residual_imag_high_sum;
+    logic [16:0] residual_imag_high_carry;
+
+    always_ff @(posedge work_clk) begin
+      if (projection_valid[RESIDUAL-1]) begin
+        logic [8:0][33:0] real_terms;
+        logic [8:0][33:0] imag_terms;
+        logic [1:0][33:0] real_rows;
+        logic [1:0][33:0] imag_rows;
+        logic [17:0] real_total;
+        logic [17:0] imag_total;
+        real_terms = '0;
+        imag_terms = '0;
+        real_terms[0] = 34'(old_real) <<< 11;
+        real_terms[1] = ~34'(lane_first[LANE]);
+        real_terms[2] = 34'(lane_third[LANE]);
+        real_terms[3] = 34'd1;
+        imag_terms[0] = 34'(old_imag) <<< 11;
+        imag_terms[1] = ~34'(lane_first[LANE]);
+        imag_terms[2] = ~34'(lane_second[LANE]);
+        imag_terms[3] = 34'd2;
+        real_rows = compress(real_terms);
+        imag_rows = compress(imag_terms);
+        real_total = 18'(real_rows[0][16:0]) + 18'(real_rows[1][16:0]);
+        imag_total = 18'(imag_rows[0][16:0]) + 18'(imag_rows[1][16:0]);
+        residual_real_low <= real_total[16:0];
+        residual_imag_low <= imag_total[16:0];
+        residual_real_carry <= real_total[17];
+        residual_imag_carry <= imag_total[17];
+        residual_real_high_sum <= real_rows[0][33:17];
+        residual_real_high_carry <= real_rows[1][33:17];
+        residual_imag_high_sum <= imag_rows[0][33:17];
+        residual_imag_high_carry <= imag_rows[1][33:17];
+      end
+    end
+
+    // Add the high halves
     always_ff @(posedge work_clk) begin
       if (projection_valid[RESIDUAL]) begin
-        residual_real <= (34'(old_real) <<< 11) - 34'(combined_real[LANE]);
-        residual_imag <= (34'(old_imag) <<< 11) - 34'(combined_imag[LANE]);
+        residual_real <= {residual_real_high_sum + residual_real_high_carry + 17'(residual_real_carry),
+                          residual_real_low};
+        residual_imag <= {residual_imag_high_sum + residual_imag_high_carry + 17'(residual_imag_carry),
+                          residual_imag_low};
       end
     end
 
@@ -684,20 +860,36 @@ module pcu_orth #(
     );
   end
 
-  // Sum the squares
-  logic [33:0] norm_value;
-  logic [33:0] norm_total;
+  // Reduce the eight squares to two rows and add their low halves
+  logic [16:0] square_low;
+  logic square_carry;
+  logic [16:0] square_high_sum;
+  logic [16:0] square_high_carry;
 
-  always_comb begin
-    norm_total = '0;
-    for (int m = 0; m < 8; m++) begin
-      norm_total = norm_total + 34'(bank_product[m][31:0]);
+  always_ff @(posedge work_clk) begin
+    if (normalization_valid[SQUARE_STAGE]) begin
+      logic [8:0][33:0] terms;
+      logic [1:0][33:0] rows;
+      logic [17:0] low_total;
+      terms = '0;
+      for (int m = 0; m < 8; m++) begin
+        terms[m] = 34'(bank_product[m][31:0]);
+      end
+      rows = compress(terms);
+      low_total = 18'(rows[0][16:0]) + 18'(rows[1][16:0]);
+      square_low <= low_total[16:0];
+      square_carry <= low_total[17];
+      square_high_sum <= rows[0][33:17];
+      square_high_carry <= rows[1][33:17];
     end
   end
 
+  // Add the high halves into the norm
+  logic [33:0] norm_value;
+
   always_ff @(posedge work_clk) begin
     if (normalization_valid[NORM_STAGE]) begin
-      norm_value <= norm_total;
+      norm_value <= {square_high_sum + square_high_carry + 17'(square_carry), square_low};
     end
   end
 
@@ -712,15 +904,26 @@ module pcu_orth #(
 
   // Carry the shift along with the scale products
   logic [1:0][4:0] scale_shift;
-  logic [2:0] scale_zero;
+  logic [3:0] scale_zero;
   logic [4:0] scale_amount;
   logic [31:0] scale_below;
 
   always_ff @(posedge work_clk) begin
     scale_shift <= {scale_shift[0], root_shift};
-    scale_zero <= {scale_zero[1:0], root_zero};
+    scale_zero <= {scale_zero[2:0], root_zero};
     scale_amount <= scale_shift[1] + 5'd3;
     scale_below <= ~(32'hffffffff << (scale_shift[1] + 5'd3));
+  end
+
+  // Shift the scaled column
+  logic [7:0][16:0] scale_shifted;
+
+  always_ff @(posedge work_clk) begin
+    if (normalization_valid[NORMALIZATION_STAGES-2]) begin
+      for (int m = 0; m < 8; m++) begin
+        scale_shifted[m] <= shift_basis(bank_product[m], scale_amount, scale_below);
+      end
+    end
   end
 
   // Round the scaled column, or substitute e_j for a zero column
@@ -737,9 +940,9 @@ module pcu_orth #(
     for (int k = 0; k < 4; k++) begin
       logic [11:0] scaled_real;
       logic [11:0] scaled_imag;
-      scaled_real = round_basis(bank_product[2*k], scale_amount, scale_below);
-      scaled_imag = round_basis(bank_product[2*k+1], scale_amount, scale_below);
-      if (scale_zero[2]) begin
+      scaled_real = round_basis(scale_shifted[2*k]);
+      scaled_imag = round_basis(scale_shifted[2*k+1]);
+      if (scale_zero[3]) begin
         scaled_real = (basis_column == 2'(k)) ? 12'h7ff : 12'h000;
         scaled_imag = 12'h000;
       end
