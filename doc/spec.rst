@@ -294,7 +294,7 @@ The normalization uses a table seed and one Newton step:
 with the seed table T[i] = min(65535, round(2^15 / sqrt((i + 0.5) / 16))) for
 i = 16..63, generated with the other tables. From N to the scaled column that
 feeds the next projection the normalization takes at most 12 cycles (seed 1,
-Newton step 6, scale 2, round 1, two spare).
+Newton step 6, scale 2, round 1, two spare). The implementation takes 11.
 
 A zero column (N = 0) is replaced by the unit vector e_j. With a nonzero
 loading R has full rank, so a basis of full rank stays of full rank. A column
