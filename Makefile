@@ -78,10 +78,11 @@ cts route final:
 
 # Floorplan and scan check
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+check_floorplan = $(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl CHECK_ODB=$(abspath $(1)) \
+  RUN_LOG_NAME_STEM=check_floorplan
 
 check-floorplan: $(CHECK_ODB)
-	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl CHECK_ODB=$(abspath $(CHECK_ODB)) \
-	  RUN_LOG_NAME_STEM=check_floorplan
+	$(call check_floorplan,$(CHECK_ODB))
 
 # Show that the check catches a damaged floorplan and a wrong layer setting
 check-floorplan-fault: $(RESULTS)/3_3_place_gp.odb
@@ -103,4 +104,17 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	@echo "Looking for unconstrained endpoints"
 	@! grep -H "unconstrained endpoints\|unclocked register" $(LOGS)/2_1_floorplan.log
 	signoff run signoff/pcu.toml --early $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(call check_floorplan,$(RESULTS)/3_3_place_gp.odb)
+
+# Generated tables
+.PHONY: check-tables ci function
+check-tables:
+	@echo "Checking rtl/pcu_tables_pkg.sv against its generator"
+	python3 rtl/gen_tables.py | cmp - rtl/pcu_tables_pkg.sv
+
+# Lock, design and testbench checks on the sources
+function:
+	signoff run signoff/pcu.toml --only lock,design,bench --out build/signoff/function -j $(NUM_CORES)
+
+# Continuous integration
+ci: check-tables function ci-flow check-floorplan-fault

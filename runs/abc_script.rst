@@ -6,21 +6,21 @@ all with hierarchy kept, no adder map, ``-noabc`` and the slow corner. Timing
 is the functional mode at SS after detailed placement, with placement
 parasitics and ideal clocks.
 
-=====================  ================  ================  =================
-                       speed script      area script       area script
-                       LVT RVT SLVT      LVT RVT SLVT      LVT RVT
-=====================  ================  ================  =================
-instances at synthesis 123,563           141,187           142,075
-placed cells           121,116           137,333           141,092
-cell area um2          15,995            17,171            17,539
-outline um             176.7 x 248.4     181.9 x 254.9     182.7 x 254.9
-setup WNS ps           -146.4            +21.4             -77.1
-setup TNS ns           -72.1             0                 -38.1
-failing endpoints      1,182             0                 1,047
-hold WNS ps (FF)       -8.9              -14.0             -8.0
-SLVT share             22.7%             29.3%             0%
-routing overflow       14.8 (273 tiles)  31.6 (361 tiles)  26.3 (388 tiles)
-=====================  ================  ================  =================
+======================  ================  ================  ================
+setting                 speed script      area script       area script
+======================  ================  ================  ================
+threshold voltages      LVT RVT SLVT      LVT RVT SLVT      LVT RVT
+instances at synthesis  123,563           141,187           142,075
+placed cells            121,116           137,333           141,092
+cell area um2           15,995            17,171            17,539
+outline um              176.7 x 248.4     181.9 x 254.9     182.7 x 254.9
+setup WNS ps            -146.4            +21.4             -77.1
+setup TNS ns            -72.1             0                 -38.1
+failing endpoints       1,182             0                 1,047
+hold WNS ps (FF)        -8.9              -14.0             -8.0
+SLVT share              22.7%             29.3%             0%
+routing overflow        14.8 (273 tiles)  31.6 (361 tiles)  26.3 (388 tiles)
+======================  ================  ================  ================
 
 The speed script left the projection multipliers and the scale path of the
 orthonormalizer short::

@@ -38,32 +38,32 @@ orthonormalizer into its Y buffer, through 35 levels of logic::
 At the second landing that path was cut, and the worst paths are the
 projection multipliers into their coefficient sums:
 
-=======================================================  ========  =========
-startpoint to endpoint (u_orth)                           worst ps  endpoints
-=======================================================  ========  =========
-g_lane.u_first/product to coefficient_imag_sum            -143.8    14
-g_element.old_select to g_element.residual_real           -125.1    33
-g_lane.u_first/product to coefficient_real_sum            -122.9    16
-g_element.old_select to g_element.residual_imag           -120.8    31
-coefficient_real_sum to coefficient_sum                   -114.7    6
-g_bank.u_multiplier/product to norm_value                 -73.0     9
-scale_shift to buffer_words                               -58.0     821
-=======================================================  ========  =========
+===============================================  ========  =========
+startpoint to endpoint (u_orth)                  worst ps  endpoints
+===============================================  ========  =========
+g_lane.u_first/product to coefficient_imag_sum   -143.8    14
+g_element.old_select to g_element.residual_real  -125.1    33
+g_lane.u_first/product to coefficient_real_sum   -122.9    16
+g_element.old_select to g_element.residual_imag  -120.8    31
+coefficient_real_sum to coefficient_sum          -114.7    6
+g_bank.u_multiplier/product to norm_value        -73.0     9
+scale_shift to buffer_words                      -58.0     821
+===============================================  ========  =========
 
-=====================  ==============  ===============
-                       first landing   second landing
-=====================  ==============  ===============
-instances at synthesis 127,434         123,377
-scan flops             13,037          13,122
-outline um             178.4 x 248.4   176.3 x 248.4
-placed cells           n/a             121,287
-cell area um2          n/a             15,935
-setup WNS ps           -302.6          -143.8
-setup TNS ns           -257.9          -27.1
-failing endpoints      1,302           950
-hold WNS ps (FF)       -9.1            -8.7
-SLVT share             n/a             23.9%
-=====================  ==============  ===============
+======================  =============  ==============
+figure                  first landing  second landing
+======================  =============  ==============
+instances at synthesis  127,434        123,377
+scan flops              13,037         13,122
+outline um              178.4 x 248.4  176.3 x 248.4
+placed cells            n/a            121,287
+cell area um2           n/a            15,935
+setup WNS ps            -302.6         -143.8
+setup TNS ns            -257.9         -27.1
+failing endpoints       1,302          950
+hold WNS ps (FF)        -9.1           -8.7
+SLVT share              n/a            23.9%
+======================  =============  ==============
 
 At the second landing every failing endpoint lies in ``u_orth``. At the
 first, four more ran from ``res_tready`` into ``u_egress`` (-7.2 ps). Each of these paths holds more

@@ -8,14 +8,15 @@ global placement (total, and overflowed tiles). No run has been routed yet,
 so there is no DRC count. Area is the cell area after the scan swap, taps
 and memories aside, and the core outline.
 
-==========================  ===================  =======  =======  =======  ==============  ====  ==========================
-record                      stage reached        WNS ps   TNS ns   hold ps  overflow        DRC   area um2, outline um
-==========================  ===================  =======  =======  =======  ==============  ====  ==========================
-channel_blockages (before)  3_5, failed (DPL)    n/a      n/a      n/a      2.97 (61)       n/a   6,423, 134.8 x 190.1
-scan_enable_budget          3_5, flow SDC        -669.8   -872.2   -13.0    2.97 (61)       n/a   6,423, 134.8 x 190.1
-first_synthesis, landing 1  3_5                  -302.6   -257.9   -9.1     13.8 (215)      n/a   16,289, 178.4 x 248.4
-first_synthesis, landing 2  3_5                  -143.8   -27.1    -8.7     2.7 (80)        n/a   15,935, 176.3 x 248.4
-abc_script, speed           3_5                  -146.4   -72.1    -8.9     14.8 (273)      n/a   15,995, 176.7 x 248.4
-abc_script, area            3_5                  +21.4    0        -14.0    31.6 (361)      n/a   17,171, 181.9 x 254.9
-abc_script, area, LVT RVT   3_5                  -77.1    -38.1    -8.0     26.3 (388)      n/a   17,539, 182.7 x 254.9
-==========================  ===================  =======  =======  =======  ==============  ====  ==========================
+==========================  ====================  ======  ======  =======  ==========  ===  =====================
+record                      stage reached         WNS ps  TNS ns  hold ps  overflow    DRC  area um2, outline um
+==========================  ====================  ======  ======  =======  ==========  ===  =====================
+channel_blockages (before)  3_5, failed (DPL)     n/a     n/a     n/a      2.97 (61)   n/a  6,423, 134.8 x 190.1
+scan_enable_budget          3_5, flow SDC         -669.8  -872.2  -13.0    2.97 (61)   n/a  6,423, 134.8 x 190.1
+first_synthesis, landing 1  3_5                   -302.6  -257.9  -9.1     13.8 (215)  n/a  16,289, 178.4 x 248.4
+first_synthesis, landing 2  3_5                   -143.8  -27.1   -8.7     2.7 (80)    n/a  15,935, 176.3 x 248.4
+abc_script, speed           3_5                   -146.4  -72.1   -8.9     14.8 (273)  n/a  15,995, 176.7 x 248.4
+abc_script, area            3_5                   +21.4   0       -14.0    31.6 (361)  n/a  17,171, 181.9 x 254.9
+abc_script, area, LVT RVT   3_5                   -77.1   -38.1   -8.0     26.3 (388)  n/a  17,539, 182.7 x 254.9
+ci-flow, chosen settings    3_3, early and check  n/a     n/a     n/a      8.7 (150)   n/a  16,641, 179.7 x 250.6
+==========================  ====================  ======  ======  =======  ==========  ===  =====================

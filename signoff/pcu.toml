@@ -42,3 +42,14 @@ reason = "scan flops are swapped in and stitched into eight chains by the flow a
 what = "unread_input"
 names = ["csr_wdata", "csr_awaddr", "csr_araddr", "csr_wstrb"]
 reason = "registers use data bits 15 to 0 only and addresses are word aligned, so the upper data bits, upper strobes and the two low address bits are not read"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode holds the synchronised resets inactive, so the reset pins reach only the synchronisers' first stages and act on nothing the chains carry"
