@@ -114,7 +114,7 @@ check-tables:
 
 # Lock, design and testbench checks on the sources
 function:
-	signoff run signoff/pcu.toml --only lock,design,bench --out build/signoff/function -j $(NUM_CORES)
+	signoff run signoff/pcu.toml --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
 
 # Continuous integration
 ci: check-tables function ci-flow check-floorplan-fault

@@ -5,8 +5,7 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below has its failing case,
 its severity, the fix that the specification now contains, and the test or
 run that covers it. Runs are named as the testbench names them
-(``+test=NAME``). A later review of the plan added R1 to R6. A row stays open
-until its covering test or run has passed, and the last column says so.
+(``+test=NAME``). A later review of the plan added R1 to R6.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +190,15 @@ until its covering test or run has passed, and the last column says so.
      - Abort drops only tone groups not yet written back, and every tone
        group already written back is sent with all three beats.
      - ``dr3``: abort with beats waiting under back-pressure.
+
+Status
+------
+
+Every testbench run named above passed in ``signoff run --only
+lock,design,bench`` on commit a113bc2, so DR1 to DR4, DR6 to DR8, DR13, R1
+to R4 and R6 are covered. DR5 is covered for LANES = 3 only, the setting the
+block uses. DR10 and DR12 are met at placement (runs/lanes_three.rst) and
+wait for sign-off. DR9 is checked by the floorplan check in ``make ci-flow``.
+DR11, DR14 and DR15 wait for the clock tree, the power analysis and the
+abutment check, none of which has run. R5 is built as specified, and its
+timing waits for sign-off.

@@ -19,4 +19,6 @@ abc_script, speed           3_5                   -146.4  -72.1   -8.9     14.8 
 abc_script, area            3_5                   +21.4   0       -14.0    31.6 (361)  n/a  17,171, 181.9 x 254.9
 abc_script, area, LVT RVT   3_5                   -77.1   -38.1   -8.0     26.3 (388)  n/a  17,539, 182.7 x 254.9
 ci-flow, chosen settings    3_3, early and check  n/a     n/a     n/a      8.7 (150)   n/a  16,641, 179.7 x 250.6
+lanes_three, before         3_5                   -129.6  -82.8   n/a      n/a         n/a  15,134, 174.1 x 241.9
+lanes_three, after          3_5                   +17.1   0       n/a      n/a         n/a  16,888, 180.1 x 252.7
 ==========================  ====================  ======  ======  =======  ==========  ===  =====================
