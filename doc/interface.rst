@@ -222,7 +222,8 @@ Registers
      - RO
      -
      - [0] starting, [2:1] alive soundings, [3] initialization running,
-       [4] core in reset, [15:8] next tone group to start
+       [4] core in reset, [15:8] next tone group to start (0 once all have
+       started)
    * - 0x014
      - EVENT
      - RW1C
@@ -342,6 +343,8 @@ Where requests meet
    * - a record of the own segment outside the armed window, for an
        inactive user, for a tone group past the last or already started
      - forwarded, not stored, counted in STRAY
+   * - a record decoded in the cycle in which its tone group starts
+     - counted in STRAY, like a record for a tone group already started
    * - write-back, read-back and seed read on the basis memories
      - write-back first, then read-back, then seed read. Initialization
        takes the place of write-back.

@@ -570,8 +570,9 @@ of a tone group travels with it.
      - Content
    * - tag
      - 29
-     - tone group [7:0], sounding [8] (toggles at each accepted arm), user
-       mask [12:9], loading [28:13]
+     - tone group [7:0], sounding [8] (the id that is free at the accepted
+       arm, so the two alive soundings always differ), user mask [12:9],
+       loading [28:13]
    * - short tag
      - 9
      - tone group [7:0], sounding [8]
@@ -593,9 +594,10 @@ of a tone group travels with it.
      - 384
      - basis word of the new basis
 
-The abort and the core reset reach every unit. An abort clears every tone
-group in flight in the cycle in which the core takes it, except that a
-write-back in that cycle completes and its tone group is sent.
+The abort and the core reset reach every unit. An abort is registered, so
+every tone group in flight is cleared one cycle after the core takes the
+command. A write-back in the cycle that takes the abort completes and its
+tone group is sent, and no write-back takes place in the cycle after.
 
 Each unit that holds a tone group's data gates its clock with a
 `pcu_clock_gate` whose enable is a register output that is high while the
