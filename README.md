@@ -37,7 +37,7 @@ timing is the functional mode at SS with placement parasitics, ideal clocks,
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20, 5 survivors | signoff mutants | bars met, survivors open |
 | SLVT share | at most 25% | 28.0% at placement | lanes_three | open |
 | hold at SS and FF | met | not repaired yet | | open |
-| scan chains | 8, within 5% | 8 stitched, 1,681 to 1,682 flops | ci-flow | stitched, not flushed |
+| scan chains | 8, within 5% | 8 stitched, 1,716 to 1,717 flops | ci-flow | stitched, not flushed |
 | clock trees | insertion <= 350 ps, skew <= 80 ps | not built yet | | open |
 | routing, GDS, DRC, LVS | clean | not run yet | | open |
 | IR drop | 2% per rail | not run yet | | open |
@@ -45,8 +45,9 @@ timing is the functional mode at SS with placement parasitics, ideal clocks,
 
 The testbench and mutant figures come from `signoff run --only
 lock,design,bench` and `--only mutants` on commit a113bc2 (the same RTL as
-85ca683). The early sign-off run and the floorplan check pass in
-`make ci-flow` (runs/table.rst, row ci-flow).
+85ca683). The early sign-off run (placement, exceptions, constrained, sdc)
+and the floorplan check pass in `make ci`, which took 20.5 minutes from a
+clean checkout of commit c659103 on 8 cores.
 
 ## Layout of the repository
 
