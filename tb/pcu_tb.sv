@@ -1387,9 +1387,22 @@ module pcu_tb;
     arm(EXPECT_SLVERR);
     config_before = reg_config;
 
+    // hold a beat on offer into the reset
+    ready_percent = 0;
+    waited = 0;
+    while (res_tvalid !== 1'b1 && waited < 400) begin
+      @(posedge core_sample);
+      waited++;
+    end
+    if (res_tvalid !== 1'b1)
+      fail("bench: no beat on offer before the core reset");
+    note("beat waiting on res_ with res_tready low");
+
     // reset the core alone
     assert_core_reset();
     note("core reset asserted");
+    if (res_tvalid !== 1'b0)
+      fail("res_tvalid still high after the core reset acted");
     read_register(ADDR_STATUS, data);
     if (data[4] !== 1'b1)
       fail($sformatf("STATUS %h does not show the core in reset", data));
@@ -1417,6 +1430,11 @@ module pcu_tb;
     end
     if (status[4] !== 1'b0)
       fail("core still in reset long after the release");
+
+    // check that the dropped beat stays dropped
+    if (res_tvalid !== 1'b0)
+      fail("res_tvalid high after the core reset with nothing to send");
+    ready_percent = 100;
 
     // nothing alive, no phantom command, counters and events cleared
     check_status(0, 0, -1, "after the core reset");
@@ -1710,8 +1728,10 @@ module pcu_tb;
     configure(2'd2, 4'hF, 63, 16'h0100);
     arm(EXPECT_OKAY);
     s = current_sounding;
+    ready_percent = 40;
     push_tone_groups(s, 0, 63, 1'b0, 1'b1, 10);
     wait_done(s, 6000, "first sounding");
+    ready_percent = 100;
 
     configure(2'd2, 4'hF, 63, 16'h0180);
     arm(EXPECT_OKAY);
@@ -1804,6 +1824,21 @@ module pcu_tb;
       push_fixed(s, g, 52'hf000000000000 | 52'(g * 52'h1234567), 52'hf000000000000 | 52'(g * 52'h1234567),
                  52'hf000000000000 | 52'(g * 52'h1234567), 52'hf000000000000 | 52'(g * 52'h1234567));
     wait_done(s, 3000, "maximum loading");
+
+    // one user and no loading: later columns project to rounding residue
+    configure(2'd0, 4'h1, 7, 16'h0000);
+    arm(EXPECT_OKAY);
+    s = current_sounding;
+    push_tone_groups(s, 0, 7, 1'b0, 1'b0, 0);
+    wait_done(s, 3000, "rank-one covariance");
+
+    // no user, loadings that put the column norm in every leading pair up to 2^30
+    for (int step = -1; step < 14; step++) begin
+      configure(2'd0, 4'h0, 0, (step < 0) ? 16'h0001 : 16'(3 << step));
+      arm(EXPECT_OKAY);
+      s = current_sounding;
+      wait_done(s, 3000, $sformatf("loading %h alone", snd_loading[s]));
+    end
 
     // no user and a loading of one: R is the identity
     configure(2'd0, 4'h0, 3, 16'h1000);

@@ -34,7 +34,7 @@ timing is the functional mode at SS with placement parasitics, ideal clocks,
 | sustained rate | segment_cycles x lanes <= 49,152 | 16,382 x 3 = 49,146 | signoff bench | met |
 | latency, back-to-back soundings | recorded | 16,637 and 16,382 cycles | signoff bench | recorded |
 | testbench | every run passes | 10 of 10 runs | signoff bench | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20, 5 survivors | signoff mutants | bars met, survivors open |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20, 4 survivors | signoff mutants | bars met, survivors open |
 | SLVT share | at most 25% | 28.0% at placement | lanes_three | open |
 | hold at SS and FF | met | not repaired yet | | open |
 | scan chains | 8, within 5% | 8 stitched, 1,716 to 1,717 flops | ci-flow | stitched, not flushed |
@@ -44,8 +44,8 @@ timing is the functional mode at SS with placement parasitics, ideal clocks,
 | Liberty views, abutment | within 10 ps, pin for pin | not made yet | | open |
 
 The testbench and mutant figures come from `signoff run --only
-lock,design,bench` and `--only mutants` on commit a113bc2 (the same RTL as
-85ca683). The early sign-off run (placement, exceptions, constrained, sdc)
+design,bench,mutants` on the RTL of 85ca683 with the testbench of the commit
+that added the survivor tests. The early sign-off run (placement, exceptions, constrained, sdc)
 and the floorplan check pass in `make ci`, which took 20.5 minutes from a
 clean checkout of commit c659103 on 8 cores.
 
@@ -91,9 +91,13 @@ Open:
   wide. LANES = 3 is the nearest setting, and the function was not cut.
 - SLVT is 28.0% of the placed cells (limit 25%). A swap to RVT on paths with
   slack is not written yet.
-- Five mutants survive (a reset of `res_tvalid`, one rsqrt table pair, the
-  initialization term of egress's ready, two orthonormalizer control terms)
-  and have no better test yet.
+- Four mutants survive and have no test that shows them. By reading the
+  RTL, three look unreachable or without effect (an rsqrt leading-pair code
+  for norms of 2^32 and more, which Y cannot reach; egress's ready term for
+  initialization, which never meets a waiting result; a residual carry
+  enable one cycle ahead of its only reader). The fourth changes only the
+  order in which the orthonormalizer issues ready projections, so only
+  result timing shows it. None of this is proved.
 - At LANES 4 and 6 the orthonormalizer's longer pipeline needs a third
   context, so those settings now run about 17% below their rate.
 - Clock trees, routing, GDS and the full `signoff run` have not been run, so
