@@ -9,8 +9,9 @@ contexts.
 
 Two placements of the whole block followed, both with ``make place`` on
 six threads. Timing is the functional mode at SS after detailed placement,
-read by ``build/lead/sta`` scripts in OpenSTA with placement parasitics and
-ideal clocks (the same SDC, derates and uncertainty as sign-off).
+read by flow/placed_paths.tcl in OpenROAD (``ODB=... openroad -exit
+flow/placed_paths.tcl``) with placement parasitics and ideal clocks (the
+same SDC, derates and uncertainty as sign-off).
 
 Before
 ------
