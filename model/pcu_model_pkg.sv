@@ -3,9 +3,12 @@ package pcu_model_pkg;
 
   import pcu_tables_pkg::*;
 
+  // Keep every function out of line, so that a bench that calls the model in many places stays small.
+
   // Rounding and saturation
 
   function automatic longint round_shift(input longint value, input int shift);
+    /* verilator no_inline_task */
     longint bias;
     if (shift == 0)
       return value;
@@ -14,6 +17,7 @@ package pcu_model_pkg;
   endfunction
 
   function automatic longint saturate(input longint value, input int width);
+    /* verilator no_inline_task */
     longint high;
     longint low;
     high = (longint'(1) <<< (width - 1)) - 1;
@@ -26,20 +30,24 @@ package pcu_model_pkg;
   endfunction
 
   function automatic longint r11(input longint value);
+    /* verilator no_inline_task */
     return saturate(round_shift(value, 11), 12);
   endfunction
 
   function automatic longint r16_11(input longint value);
+    /* verilator no_inline_task */
     return saturate(round_shift(value, 11), 16);
   endfunction
 
   function automatic longint r16_10(input longint value);
+    /* verilator no_inline_task */
     return saturate(round_shift(value, 10), 16);
   endfunction
 
   // Field access
 
   function automatic longint field(input logic [511:0] word, input int low, input int width);
+    /* verilator no_inline_task */
     logic [511:0] shifted;
     longint value;
     shifted = word >> low;
@@ -52,6 +60,7 @@ package pcu_model_pkg;
   endfunction
 
   function automatic logic [31:0] pack_pair(input longint re, input longint im, input int width);
+    /* verilator no_inline_task */
     logic [31:0] packed_pair;
     packed_pair = '0;
     for (int b = 0; b < width; b++) begin
@@ -64,14 +73,17 @@ package pcu_model_pkg;
   // Angle lookups
 
   function automatic longint psi_cos(input logic [6:0] index);
+    /* verilator no_inline_task */
     return longint'(cosine_entry(index));
   endfunction
 
   function automatic longint psi_sin(input logic [6:0] index);
+    /* verilator no_inline_task */
     return longint'(cosine_entry(7'd127 - index));
   endfunction
 
   function automatic longint phi_cos(input logic [8:0] index);
+    /* verilator no_inline_task */
     logic [6:0] j;
     j = index[6:0];
     case (index[8:7])
@@ -83,6 +95,7 @@ package pcu_model_pkg;
   endfunction
 
   function automatic longint phi_sin(input logic [8:0] index);
+    /* verilator no_inline_task */
     logic [6:0] j;
     j = index[6:0];
     case (index[8:7])
@@ -98,6 +111,7 @@ package pcu_model_pkg;
   // The SNR code rides along in the record, and only the covariance reads it.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [95:0] givens_vector(input logic [51:0] record);
+    /* verilator no_inline_task */
     logic [8:0] phi11;
     logic [8:0] phi21;
     logic [8:0] phi31;
@@ -136,6 +150,7 @@ package pcu_model_pkg;
 
   function automatic logic [255:0] covariance(input logic [207:0] records, input logic [3:0] mask,
                                               input logic [15:0] loading);
+    /* verilator no_inline_task */
     longint diagonal [4];
     longint off_re [4][4];
     longint off_im [4][4];
@@ -194,11 +209,13 @@ package pcu_model_pkg;
   // Covariance entry R_ik as a complex pair
 
   function automatic int off_diagonal_index(input int i, input int j);
+    /* verilator no_inline_task */
     return 3*i - (i*(i - 1))/2 + j - i - 1;
   endfunction
 
   function automatic void covariance_entry(input logic [255:0] r, input int i, input int k,
                                            output longint re, output longint im);
+    /* verilator no_inline_task */
     int index;
     if (i == k) begin
       re = field({256'b0, r}, 16*i, 16);
@@ -219,6 +236,7 @@ package pcu_model_pkg;
   // MAC array
 
   function automatic logic [511:0] mac(input logic [255:0] r, input logic [383:0] q);
+    /* verilator no_inline_task */
     logic [511:0] y;
     longint a;
     longint b;
@@ -247,6 +265,7 @@ package pcu_model_pkg;
   // Orthonormalizer
 
   function automatic int leading_one(input longint value);
+    /* verilator no_inline_task */
     int position;
     position = -1;
     for (int b = 0; b < 63; b++)
@@ -256,6 +275,7 @@ package pcu_model_pkg;
   endfunction
 
   function automatic logic [383:0] orthonormalize(input logic [511:0] y);
+    /* verilator no_inline_task */
     longint y_re [4];
     longint y_im [4];
     longint q_re [4][4];
@@ -338,6 +358,7 @@ package pcu_model_pkg;
 
   function automatic logic [383:0] tone_group(input logic [207:0] records, input logic [3:0] mask,
                                               input logic [15:0] loading, input logic [383:0] seed);
+    /* verilator no_inline_task */
     return orthonormalize(mac(covariance(records, mask, loading), seed));
   endfunction
 

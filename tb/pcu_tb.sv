@@ -137,6 +137,7 @@ module pcu_tb;
   longint watchdog_cycles;
   bit checks_on;
   logic [63:0] rng;
+  int seed;
 
   // Reset tracking, in core edges and control edges
   longint core_assert_cycle;
@@ -216,6 +217,18 @@ module pcu_tb;
     logic [63:0] data;
   } beat_t;
   beat_t feedback_queue [$];
+  typedef struct {
+    bit range;
+    logic valid;
+    logic [63:0] data;
+    int sounding;
+    int first;
+    int last;
+    bit inactive_too;
+    bit others_too;
+    int gap_percent;
+  } stream_job_t;
+  stream_job_t stream_jobs [$];
   bit filler_on;
   logic [3:0] filler_segments;
   int filler_percent;
@@ -436,7 +449,23 @@ module pcu_tb;
     for (int u = 0; u < 4; u++)
       if (snd_mask[s][u])
         records[52*u +: 52] = snd_records[s][group][u];
-    return tone_group(records, snd_mask[s], snd_loading[s], seed);
+    return model_basis(records, snd_mask[s], snd_loading[s], seed);
+  endfunction
+
+  // Reach the model through these two functions only, because each caller of a function gets its own copy.
+  function automatic logic [383:0] model_basis(input logic [207:0] records, input logic [3:0] mask,
+                                               input logic [15:0] loading, input logic [383:0] seed);
+    return tone_group(records, mask, loading, seed);
+  endfunction
+
+  function automatic bit model_y_saturates(input logic [207:0] records, input logic [3:0] mask,
+                                           input logic [15:0] loading, input logic [383:0] seed);
+    logic [511:0] product;
+    product = mac(covariance(records, mask, loading), seed);
+    for (int e = 0; e < 32; e++)
+      if (product[16*e +: 16] == 16'h8000)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void sounding_ends(input int s);
@@ -594,6 +623,8 @@ module pcu_tb;
   always @(negedge clk_core) begin
     beat_t beat;
     logic [1:0] segment;
+    while (feedback_queue.size() == 0 && stream_jobs.size() > 0)
+      expand_job();
     if (feedback_queue.size() > 0) begin
       beat = feedback_queue.pop_front();
       fb_in_valid <= beat.valid;
@@ -690,8 +721,8 @@ module pcu_tb;
     @(negedge clk_core);
   endtask
 
-  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
-                           output logic [1:0] response);
+  task automatic serve_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             output logic [1:0] response);
     longint taken;
     int waited;
     int latency;
@@ -735,7 +766,7 @@ module pcu_tb;
     next_ctrl_cycle();
   endtask
 
-  task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic serve_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     longint taken;
     int waited;
     csr_araddr <= address;
@@ -766,6 +797,74 @@ module pcu_tb;
     data = csr_rdata;
     response = csr_rresp;
     next_ctrl_cycle();
+  endtask
+
+  // One process serves each channel, and callers only post a request to it.
+  logic [11:0] write_address;
+  logic [31:0] write_value;
+  logic [3:0] write_strobes;
+  logic [1:0] write_answer;
+  int write_requests;
+  int writes_done;
+  logic [11:0] read_address;
+  logic [31:0] read_value;
+  logic [1:0] read_answer;
+  int read_requests;
+  int reads_done;
+
+  task automatic write_server();
+    logic [3:0] saved_known;
+    logic [3:0] saved_value;
+    logic [2:0] code;
+    forever begin
+      wait (write_requests != writes_done);
+      code = write_value[2:0];
+      saved_known = event_known;
+      saved_value = event_value;
+      if (write_address == ADDR_COMMAND && (code == CMD_CLOSE || code == CMD_ABORT)) begin
+        event_unknown(EV_ENDED);
+        event_unknown(EV_DONE);
+      end
+      serve_write(write_address, write_value, write_strobes, write_answer);
+      if (write_address == ADDR_COMMAND) begin
+        if (code == CMD_CLOSE || code == CMD_ABORT) begin
+          for (int b = EV_DONE; b <= EV_ENDED; b++) begin
+            event_known[b] = saved_known[b];
+            event_value[b] = saved_value[b];
+          end
+          event_change_ctrl = ctrl_cycle;
+        end
+        if (write_answer == OKAY)
+          command_taken(code);
+      end
+      writes_done = write_requests;
+    end
+  endtask
+
+  task automatic read_server();
+    forever begin
+      wait (read_requests != reads_done);
+      serve_read(read_address, read_value, read_answer);
+      reads_done = read_requests;
+    end
+  endtask
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output logic [1:0] response);
+    write_address = address;
+    write_value = data;
+    write_strobes = strobes;
+    write_requests++;
+    wait (writes_done == write_requests);
+    response = write_answer;
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    read_address = address;
+    read_requests++;
+    wait (reads_done == read_requests);
+    data = read_value;
+    response = read_answer;
   endtask
 
   task automatic expect_irq(input logic value, input string what);
@@ -824,33 +923,15 @@ module pcu_tb;
 
   // Commands
 
-  // The block acts on a command before it answers, so the events that it may raise are unknown meanwhile.
+  // The block acts on a command before it answers, so the write server treats the events that it may raise
+  // as unknown meanwhile, and takes the command's effect once the answer is in.
   task automatic command(input logic [2:0] code, input int expectation, output logic [1:0] response);
-    logic [3:0] strobes;
-    logic [3:0] saved_known;
-    logic [3:0] saved_value;
-    strobes = 4'(random_below(16));
     command_in_flight = 1'b1;
-    saved_known = event_known;
-    saved_value = event_value;
-    if (code == CMD_CLOSE || code == CMD_ABORT) begin
-      event_unknown(EV_ENDED);
-      event_unknown(EV_DONE);
-    end
-    csr_write(ADDR_COMMAND, {29'b0, code}, strobes, response);
-    if (code == CMD_CLOSE || code == CMD_ABORT) begin
-      for (int b = EV_DONE; b <= EV_ENDED; b++) begin
-        event_known[b] = saved_known[b] & (event_known[b] | ~event_value[b] | saved_value[b]);
-        event_value[b] = saved_value[b];
-      end
-      event_change_ctrl = ctrl_cycle;
-    end
+    csr_write(ADDR_COMMAND, {29'b0, code}, 4'(random_below(16)), response);
     if (expectation == EXPECT_OKAY && response != OKAY)
       fail($sformatf("command %0d refused", code));
     if (expectation == EXPECT_SLVERR && response != SLVERR)
       fail($sformatf("command %0d answered %b, expected SLVERR", code, response));
-    if (response == OKAY)
-      command_taken(code);
     command_in_flight = 1'b0;
   endtask
 
@@ -1036,19 +1117,19 @@ module pcu_tb;
   // Waiting
 
   task automatic wait_core(input longint cycles);
-    repeat (cycles)
+    repeat (int'(cycles))
       @(posedge clk_core);
     @(negedge clk_core);
   endtask
 
   task automatic wait_ctrl(input longint cycles);
-    repeat (cycles)
+    repeat (int'(cycles))
       @(posedge clk_ctrl);
     @(negedge clk_core);
   endtask
 
   task automatic wait_feedback_sent();
-    while (feedback_queue.size() > 0)
+    while (feedback_queue.size() > 0 || stream_jobs.size() > 0)
       @(posedge clk_core);
     wait_core(3);
   endtask
@@ -1122,45 +1203,58 @@ module pcu_tb;
 
   // Feedback stimulus
 
+  // Tests queue stream jobs, and the feedback driver alone turns them into beats.
   function automatic void push_beat(input logic valid, input logic [63:0] data);
-    feedback_queue.push_back('{valid: valid, data: data});
-  endfunction
-
-  function automatic void push_gap(input int gap_percent);
-    while (gap_percent > 0 && random_below(100) < gap_percent)
-      push_beat(1'b0, {random_word(), random_word()});
-  endfunction
-
-  // One tone group of the stream: the sounding's own records, stray ones for inactive users, others' records
-  function automatic void push_tone_group(input int s, input int group, input bit inactive_too,
-                                          input bit others_too, input int gap_percent);
-    for (int u = 0; u < 4; u++) begin
-      if (snd_mask[s][u] || inactive_too) begin
-        push_beat(1'b1, make_record(snd_segment[s], 2'(u), group, random_payload()));
-        push_gap(gap_percent);
-      end
-    end
-    if (others_too) begin
-      for (int segment = 0; segment < 4; segment++) begin
-        if (2'(segment) == snd_segment[s])
-          continue;
-        for (int u = 0; u < 4; u++) begin
-          push_beat(1'b1, make_record(2'(segment), 2'(u), group, random_payload()));
-          push_gap(gap_percent);
-        end
-      end
-    end
+    stream_jobs.push_back('{range: 1'b0, valid: valid, data: data, sounding: 0, first: 0, last: 0,
+                            inactive_too: 1'b0, others_too: 1'b0, gap_percent: 0});
   endfunction
 
   function automatic void push_tone_groups(input int s, input int first, input int last, input bit inactive_too,
                                            input bit others_too, input int gap_percent);
-    for (int g = first; g <= last; g++)
-      push_tone_group(s, g, inactive_too, others_too, gap_percent);
+    if (first <= last)
+      stream_jobs.push_back('{range: 1'b1, valid: 1'b1, data: '0, sounding: s, first: first, last: last,
+                              inactive_too: inactive_too, others_too: others_too, gap_percent: gap_percent});
+  endfunction
+
+  function automatic void push_tone_group(input int s, input int group, input bit inactive_too,
+                                          input bit others_too, input int gap_percent);
+    push_tone_groups(s, group, group, inactive_too, others_too, gap_percent);
+  endfunction
+
+  function automatic void queue_beat(input logic valid, input logic [63:0] data, input int gap_percent);
+    feedback_queue.push_back('{valid: valid, data: data});
+    while (gap_percent > 0 && random_below(100) < gap_percent)
+      feedback_queue.push_back('{valid: 1'b0, data: {random_word(), random_word()}});
+  endfunction
+
+  // One tone group of the stream: the sounding's own records, stray ones for inactive users, others' records
+  function automatic void expand_job();
+    stream_job_t job;
+    job = stream_jobs.pop_front();
+    if (!job.range) begin
+      feedback_queue.push_back('{valid: job.valid, data: job.data});
+      return;
+    end
+    for (int u = 0; u < 4; u++)
+      if (snd_mask[job.sounding][u] || job.inactive_too)
+        queue_beat(1'b1, make_record(snd_segment[job.sounding], 2'(u), job.first, random_payload()), job.gap_percent);
+    if (job.others_too) begin
+      for (int segment = 0; segment < 4; segment++) begin
+        if (2'(segment) == snd_segment[job.sounding])
+          continue;
+        for (int u = 0; u < 4; u++)
+          queue_beat(1'b1, make_record(2'(segment), 2'(u), job.first, random_payload()), job.gap_percent);
+      end
+    end
+    if (job.first < job.last) begin
+      job.first++;
+      stream_jobs.push_front(job);
+    end
   endfunction
 
   // Start the stream so that the DUT samples its first beat on a core edge of the given parity
   task automatic align_stream(input int parity);
-    while (feedback_queue.size() > 0)
+    while (feedback_queue.size() > 0 || stream_jobs.size() > 0)
       @(posedge clk_core);
     @(posedge core_sample);
     if (((core_cycle + 1) % 2) != longint'(parity))
@@ -1780,8 +1874,6 @@ module pcu_tb;
   task automatic run_dr13();
     int s;
     logic [207:0] records;
-    logic [511:0] product;
-    bit saturated;
     watchdog_cycles = 40000;
     initialize_basis();
     write_register(ADDR_IRQ_ENABLE, 32'h0000_000F);
@@ -1807,12 +1899,7 @@ module pcu_tb;
     push_fixed(s, 2, 52'hf8338c20567b6, 52'hf8338c20567b6, 52'hf8338c20567b6, 52'hf8338c20567b6);
     push_fixed(s, 3, 52'hfea70948997d8, 52'hf40f4cf78a4cc, 52'hf35af961d76dc, 52'hff7b98e8a7b51);
     records = {52'hf68ca3281401e, 52'hf757643f71fff, 52'hf5314768bdf80, 52'hf8338c20567b6};
-    product = mac(covariance(records, 4'hF, 16'h8000), basis[0]);
-    saturated = 1'b0;
-    for (int e = 0; e < 32; e++)
-      if (product[16*e +: 16] == 16'h8000)
-        saturated = 1'b1;
-    if (!saturated)
+    if (!model_y_saturates(records, 4'hF, 16'h8000, basis[0]))
       fail("bench: fixed case lost its saturated Y element");
     wait_done(s, 3000, "saturation");
 
@@ -2160,8 +2247,26 @@ module pcu_tb;
     scan_mode = 1'b0;
     scan_in = '0;
 
+    write_requests = 0;
+    writes_done = 0;
+    read_requests = 0;
+    reads_done = 0;
+    write_address = '0;
+    write_value = '0;
+    write_strobes = '0;
+    write_answer = '0;
+    read_address = '0;
+    read_value = '0;
+    read_answer = '0;
+    fork
+      write_server();
+      read_server();
+    join_none
+
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     start_run();
     case (test)
       "workload": run_workload(0);
