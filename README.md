@@ -98,6 +98,10 @@ Open:
   enable one cycle ahead of its only reader). The fourth changes only the
   order in which the orthonormalizer issues ready projections, so only
   result timing shows it. None of this is proved.
+- With the reset LOADING of 4, basis columns outside the users' span keep
+  only a few LSB after projection and lose orthogonality (up to about 970
+  LSB of 2048, seen with the model). From 0x400 up they stay within about
+  4 LSB. The reset value or a note to software is still to be decided.
 - At LANES 4 and 6 the orthonormalizer's longer pipeline needs a third
   context, so those settings now run about 17% below their rate.
 - Clock trees, routing, GDS and the full `signoff run` have not been run, so
