@@ -1,14 +1,18 @@
-include = "signoff/pcu.limits.toml"
+include = ["signoff/pcu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 # the control clock is the core clock divided by two at the chip's generator
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+# the flow's build folder (make BUILD=...)
+[vars]
+build = "build/pcu"
+
 [files]
-synth = "build/pcu/results/asap7/pcu/base/1_2_yosys.v"
-odb = "build/pcu/results/asap7/pcu/base/6_final.odb"
-gds = "build/pcu/results/asap7/pcu/base/6_final.gds"
+synth = "$build/results/asap7/pcu/base/1_2_yosys.v"
+odb = "$build/results/asap7/pcu/eco/6_final.odb"
+gds = "$build/results/asap7/pcu/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -53,3 +57,18 @@ scheme = "other"
 from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "in shift mode scan_mode holds the synchronised resets inactive, so the reset pins reach only the synchronisers' first stages and act on nothing the chains carry"
+
+[[coverage.exclude]]
+module = "pcu_givens"
+text = ["if (scaled > 14'sd2047) begin", "end else if (scaled < -14'sd2048) begin"]
+reason = "every multiplier operand is a cosine table entry, at most 2047 in magnitude when negated too, or an earlier rounded product of at most 2046, so no product exceeds 2047 x 2047 in magnitude and round_q11 never saturates"
+
+[[coverage.exclude]]
+module = "pcu_covar"
+text = ["if (scaled > 14'sd2047) begin", "end else if (scaled < -14'sd2048) begin"]
+reason = "the factor is an SNR weight of at most 2047 or a weighted element in -2047 to 2046 (negated for the subtracted term) and the other operand a steering vector element in -2046 to 2047, so no product exceeds 2047 x 2047 in magnitude and round_q11 never saturates"
+
+[[coverage.exclude]]
+module = "pcu_covar"
+text = ["end else if (scaled < -19'sd32768) begin"]
+reason = "a diagonal sum is a loading and products of same-signed parts, never negative, and an off-diagonal part sums at most two products of elements of at most 2047 in magnitude for each of four users, so no sum is below -33,521,672, and only a sum below -32768 x 1024 can round below -32768"

@@ -2020,10 +2020,20 @@ module pcu_tb;
     csr_write(ADDR_LOADING, 32'h0000_00A5, 4'b0001, response);
     update_register(ADDR_LOADING, 32'h0000_00A5, 4'b0001);
     expect_register(ADDR_LOADING, 32'hFFFF_FFFF, 32'h0000_FFA5, "LOADING byte 0 alone");
+    csr_write(ADDR_LOADING, 32'h0000_3C5A, 4'b1110, response);
+    if (response != OKAY)
+      fail($sformatf("LOADING write without byte 0 answered %b", response));
+    update_register(ADDR_LOADING, 32'h0000_3C5A, 4'b1110);
+    expect_register(ADDR_LOADING, 32'hFFFF_FFFF, 32'h0000_3CA5, "LOADING byte 1 alone");
     write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFF0);
     expect_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reserved bits");
     write_register(ADDR_IRQ_ENABLE, 32'h0000_000A);
     expect_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_000A, "IRQ_ENABLE");
+    csr_write(ADDR_IRQ_ENABLE, 32'h0505_0505, 4'b1110, response);
+    if (response != OKAY)
+      fail($sformatf("IRQ_ENABLE write without byte 0 answered %b", response));
+    update_register(ADDR_IRQ_ENABLE, 32'h0505_0505, 4'b1110);
+    expect_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_000A, "IRQ_ENABLE with byte 0 not strobed");
 
     // response held while bready and rready are low
     csr_bready <= 1'b0;
