@@ -6,6 +6,7 @@ BUILD ?= build/pcu
 RTL_DIR ?= rtl
 
 RESULTS = $(BUILD)/results/asap7/pcu/base
+ECO_RESULTS = $(BUILD)/results/asap7/pcu/eco
 LOGS = $(BUILD)/logs/asap7/pcu/base
 STAMPS = $(BUILD)/stamps
 
@@ -21,12 +22,17 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route final ci-flow check-floorplan check-floorplan-fault FORCE
+.PHONY: all synth floorplan place cts grt route eco final clock-tree-trial ci-flow check-floorplan check-floorplan-fault FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+eco: $(ECO_RESULTS)/6_1_fill.odb
+final: $(ECO_RESULTS)/6_final.gds
 
 # Input stamps
 # Each stamp holds a hash of what its stage reads, the previous stamp
@@ -53,6 +59,23 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	$(call write_stamp, cat $< flow/scan_stitch.tcl flow/connect_supplies.tcl; \
 	  $(call config_section,placement,clock tree))
 
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call write_stamp, cat $< flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl; \
+	  $(call config_section,clock tree,global route))
+
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	$(call write_stamp, cat $< flow/global_route_prepare.tcl; \
+	  $(call config_section,global route,detailed route))
+
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	$(call write_stamp, cat $<; $(call config_section,detailed route,finish))
+
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call write_stamp, cat $< flow/eco.tcl; $(call config_section,engineering change,finish))
+
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	$(call write_stamp, cat $<; sed -n '/^\# finish$$/,$$p' flow/config.mk)
+
 # Stages
 # OpenSTA's Verilog reader rejects the signed port declarations that Yosys
 # writes for kept modules, so the keyword is dropped from the mapped netlist,
@@ -72,9 +95,29 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-cts route final:
-	@echo "The $@ stage is not part of the flow yet." >&2
-	@exit 1
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The change stage writes the eco variant's 6_1_fill.odb, from which the
+# finishing stage reports, extracts and streams out.
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
+	@mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/final $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Trial clock tree on the placed block, for example
+# make clock-tree-trial TRIAL_ARGS='-sink_clustering_enable -buf_list BUFx16f_ASAP7_75t_SL'
+clock-tree-trial: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=flow/clock_tree_trial.tcl TRIAL_ARGS='$(TRIAL_ARGS)' RUN_LOG_NAME_STEM=clock_tree_trial
 
 # Floorplan and scan check
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -106,6 +149,9 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/pcu.toml --early $(RESULTS)/3_3_place_gp.odb
 	$(call check_floorplan,$(RESULTS)/3_3_place_gp.odb)
 
+# Own checks
+include $(sort $(wildcard checks/*.mk))
+
 # Generated tables
 .PHONY: check-tables ci function
 check-tables:
@@ -114,7 +160,7 @@ check-tables:
 
 # Lock, design and testbench checks on the sources
 function:
-	signoff run signoff/pcu.toml --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+	signoff run signoff/pcu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
 # Continuous integration
 ci: check-tables function ci-flow check-floorplan-fault

@@ -7,7 +7,11 @@ source constraints/environment.sdc
 source constraints/ports_func.sdc
 
 # Scan enable and scan mode change only while the tester's 10 ns clock runs,
-# so their paths get ten core periods for setup, with hold at the launch edge.
+# so their paths get 10 ns for setup (ten core or five control periods), with
+# hold back at the launch edge. Both shifts count capture periods (-end).
 # The signed-off modes hold both pins by case analysis instead.
-set_multicycle_path 10 -setup -from [get_ports {scan_en scan_mode}]
-set_multicycle_path 9 -hold -from [get_ports {scan_en scan_mode}]
+set scan_controls [get_ports {scan_en scan_mode}]
+set_multicycle_path 10 -setup -end -from $scan_controls -to [get_clocks clk_core]
+set_multicycle_path 9 -hold -end -from $scan_controls -to [get_clocks clk_core]
+set_multicycle_path 5 -setup -end -from $scan_controls -to [get_clocks clk_ctrl]
+set_multicycle_path 4 -hold -end -from $scan_controls -to [get_clocks clk_ctrl]

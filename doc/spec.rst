@@ -527,6 +527,24 @@ Signals use M1 to M7, and M8 and M9 are left to the chip's straps. The grid has
 M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's power
 pins, on a pitch that the chip's M8 straps cross.
 
+Clock trees
+-----------
+
+Both clocks enter on the north edge. The core tree is built with SLVT
+BUFx16f buffers in clusters of about 20 registers and is routed on M5 to M7.
+Insertion delay must stay within 350 ps and skew within 80 ps on both clocks,
+memory clock pins included. The seven memory clock pins are left out while the
+tree is built and then joined to a register leaf in their own channel whose
+arrival is nearest the median, so that a memory is clocked with the
+registers around it. The control tree has 72 registers and would arrive
+about 250 ps ahead of the core tree, so buffers are added at its root until
+the two mean arrivals agree within half a buffer. The crossings between the
+two clocks are then timed against the same edge.
+
+Flip-flops are LVT. The clock buffers are SLVT because LVT BUFx12 trees
+reached 390 ps of insertion at placement (runs/clock_tree.rst), and they
+are about 1% of the cells.
+
 Size and budgets
 ----------------
 

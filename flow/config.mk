@@ -56,3 +56,35 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
+
+# clock tree
+# The memory clock pins are joined after the tree, the control clock is
+# delayed to the core clock and the constraints are re-read before repair
+# (flow/clock_tree_finish.tcl). SLVT BUFx16f in clusters of 20 gave the
+# lowest insertion of eight trial trees (runs/clock_tree.rst).
+export PRE_CTS_TCL = flow/clock_tree_prepare.tcl
+export POST_CTS_TCL = flow/clock_tree_finish.tcl
+export FLOW_SDC = constraints/pcu_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_prepare.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# engineering change
+# Setup may fall to the margin (ps) while SLVT cells are swapped to LVT.
+export ECO_SLVT_SHARE = 24.5
+export ECO_SETUP_MARGIN = 3
+
+# finish
+export GDS_ALLOW_EMPTY = fakeram.*
