@@ -489,7 +489,8 @@ are 0. In `shift` both are 1 and the tester drives both clock ports from one
 unit enables, and take `scan_en` as their test enable. Eight scan chains of
 equal length (within 5%) are inserted after synthesis, and a chain that passes
 from one clock domain to the other does so through a lockup latch. The
-reset synchronisers' first two stages are not on a chain.
+four flops of each reset synchroniser (two synchronising stages and the two
+plain flops after them) are not on a chain.
 
 Floorplan
 ---------
