@@ -68,7 +68,7 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 	  $(call config_section,global route,detailed route))
 
 $(STAMPS)/route: $(STAMPS)/grt FORCE
-	$(call write_stamp, cat $<; $(call config_section,detailed route,finish))
+	$(call write_stamp, cat $<; $(call config_section,detailed route,engineering change))
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	$(call write_stamp, cat $< flow/eco.tcl; $(call config_section,engineering change,finish))
@@ -148,6 +148,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	@! grep -H "unconstrained endpoints\|unclocked register" $(LOGS)/2_1_floorplan.log
 	signoff run signoff/pcu.toml --early $(RESULTS)/3_3_place_gp.odb
 	$(call check_floorplan,$(RESULTS)/3_3_place_gp.odb)
+	$(MAKE) --no-print-directory check-chains check-chains-fault CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # Own checks
 include $(sort $(wildcard checks/*.mk))
@@ -163,4 +164,4 @@ function:
 	signoff run signoff/pcu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
 # Continuous integration
-ci: check-tables function ci-flow check-floorplan-fault
+ci: check-tables function check-reset-x check-reset-x-fault ci-flow check-floorplan-fault
