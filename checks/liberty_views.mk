@@ -1,0 +1,46 @@
+# Liberty views and their check against the routed block
+
+VIEWS_ODB ?= $(if $(filter command line,$(origin CHECK_ODB)),$(CHECK_ODB),$(ECO_RESULTS)/6_final.odb)
+VIEWS_NETLIST ?= $(VIEWS_ODB:.odb=.v)
+VIEWS_SPEF ?= $(VIEWS_ODB:.odb=.spef)
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+
+# Port timing in sta, of the block (flat) or of a view
+views_timing = VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBERTY='$(call corner_liberty,$(1))' \
+  VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_VIEW=$(3) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_TABLE=$(VIEWS_DIR)/block_$(1).txt NUM_CORES=$(NUM_CORES) \
+  sta -no_init -no_splash -exit checks/liberty_views_timing.tcl
+
+.PHONY: liberty-views check-liberty-views check-liberty-views-fault
+liberty-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pcu_$(corner).lib)
+
+# One corner a session
+$(VIEWS_DIR)/pcu_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) checks/liberty_views_write.tcl checks/liberty_views.sdc
+	@mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=checks/liberty_views_write.tcl VIEWS_CORNER=$* \
+	  VIEWS_LIBERTY='$(call corner_liberty,$*)' VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	  VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_LOG_NAME_STEM=liberty_view_$*
+
+# Port timing of the routed block
+$(VIEWS_DIR)/block_%.txt: $(VIEWS_NETLIST) $(VIEWS_SPEF) checks/liberty_views_timing.tcl checks/liberty_views.sdc
+	@mkdir -p $(VIEWS_DIR)
+	$(call views_timing,$*,flat) 2>&1 | tee $(VIEWS_DIR)/block_$*.log
+
+check-liberty-views: liberty-views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/block_$(corner).txt)
+	@failed=""; \
+	$(foreach corner,$(VIEW_CORNERS),$(call views_timing,$(corner),view,$(VIEWS_DIR)/pcu_$(corner).lib) 2>&1 \
+	  | tee $(VIEWS_DIR)/view_$(corner).log | grep -v "^Warning" || failed="$$failed $(corner)";) \
+	if [ -n "$$failed" ]; then echo "FAIL: a Liberty view is more than 10 ps from the routed block at:$$failed"; exit 1; fi; \
+	echo "PASS: every port arc of the slow, typical and fast views is within 10 ps of the routed block"
+
+# Show that the check catches one arc moved by 20 ps
+check-liberty-views-fault: $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/block_slow.txt
+	tclsh tests/cases/liberty_view_fault.tcl $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/pcu_slow_fault.lib
+	@if $(call views_timing,slow,view,$(VIEWS_DIR)/pcu_slow_fault.lib) > $(VIEWS_DIR)/view_fault.log 2>&1; then \
+	  echo "FAIL: the Liberty view check passed a view with one arc moved by 20 ps"; exit 1; fi
+	@grep "^FAIL setup\|^FAIL hold" $(VIEWS_DIR)/view_fault.log || true
+	@grep -q "^FAIL setup fb_in_data\[9\] rise: " $(VIEWS_DIR)/view_fault.log || \
+	  { echo "FAIL: missed the edited setup arc of fb_in_data[9]"; exit 1; }
+	@echo "caught: fb_in_data[9] rising setup 20 ps longer"
+	@echo "PASS: the Liberty view check fails on a view with one arc moved by 20 ps"

@@ -1,0 +1,186 @@
+# Port timing of the block or of its Liberty view
+
+sta::set_thread_count $::env(NUM_CORES)
+set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set netlist $::env(VIEWS_NETLIST)
+set tolerance 10.0
+
+# Read the ports from the netlist header
+set ports {}
+set file [open $netlist]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+)\s*;} $line -> direction range name]} {
+    lappend ports [list $direction [string trim $range] $name]
+  } elseif {[regexp {^\s*wire\s} $line]} {
+    break
+  }
+}
+close $file
+if {![llength $ports]} { error "no port declarations in $netlist" }
+
+# Read the routed block, or its view inside a wrapper with the same ports
+switch $mode {
+  flat {
+    set libraries $::env(VIEWS_LIBERTY)
+    if {[llength $libraries] < 3} { error "no Liberty list for the $corner corner" }
+    puts "Reading the $corner corner and $netlist"
+    foreach library $libraries { read_liberty $library }
+    read_verilog $netlist
+    link_design pcu
+  }
+  view {
+    puts "Reading the view $::env(VIEWS_VIEW)"
+    read_liberty $::env(VIEWS_VIEW)
+    set wrapper [file join $::env(VIEWS_DIR) pcu_view_top.v]
+    set declarations {}
+    set connections {}
+    foreach port $ports {
+      lassign $port direction range name
+      lappend declarations "  $direction $range $name"
+      lappend connections "    .$name\($name\)"
+    }
+    set out [open $wrapper w]
+    puts $out "module pcu_view_top (\n[join $declarations ",\n"]\n);\n"
+    puts $out "  pcu u_block (\n[join $connections ",\n"]\n  );\nendmodule"
+    close $out
+    read_verilog $wrapper
+    link_design pcu_view_top
+  }
+  default { error "unknown mode $mode" }
+}
+
+# Constrain every port against both clocks
+# Inputs have no driver, as when the view was written, and outputs carry
+# the 10 fF of the port budgets.
+source checks/liberty_views.sdc
+set_propagated_clock [all_clocks]
+set data_inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+foreach clock {clk_core clk_ctrl} {
+  set_input_delay 0 -clock $clock -add_delay $data_inputs
+  set_output_delay 0 -clock $clock -add_delay $outputs
+}
+set_load 10 $outputs
+
+# Read the parasitics of the block
+# They are read after set_load, which sta would otherwise apply wrongly.
+# Every SPEF line must apply, so the reader's warnings are counted.
+if {$mode eq "flat"} {
+  puts "Reading $::env(VIEWS_SPEF)"
+  sta::redirect_string_begin
+  read_spef $::env(VIEWS_SPEF)
+  set messages [regexp -all -inline -line {^(?:Warning|Error).*$} [sta::redirect_string_end]]
+  foreach message [lrange $messages 0 4] { puts "  $message" }
+  if {[llength $messages]} { error "[llength $messages] SPEF lines not applied" }
+}
+sta::worst_slack_cmd max
+
+# Find the worst slack of a set of path ends
+# Path ends last only until the next search, so each set is read at once.
+proc worst {ends keep} {
+  set found {}
+  foreach end $ends {
+    if {![{*}$keep $end]} continue
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$found eq "" || $slack < $found} { set found $slack }
+  }
+  return $found
+}
+
+# Sort path ends by kind
+proc at_check {end} { expr {![$end is_output_delay]} }
+proc at_output {end} { expr {[$end is_output_delay]} }
+proc from_clock {end} {
+  set start [[[$end path] start_path] pin]
+  expr {![$start is_top_level_port]}
+}
+
+# Time every port path
+# Each figure is the worst slack of one kind of path at one port and
+# transition. Slack differs between the block and its view by the
+# difference of their arcs, because both are timed under the same
+# constraints.
+puts "Timing every port path of the [expr {$mode eq "flat" ? "block" : "view"}]"
+set figures {}
+set search {-group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint}
+foreach pin $data_inputs {
+  set name [get_full_name $pin]
+  foreach transition {rise fall} {
+    foreach side {max min} kind {setup hold} {
+      set ends [find_timing_paths -${transition}_from $pin -path_delay $side {*}$search]
+      set slack [worst $ends at_check]
+      if {$slack ne ""} { dict set figures [list $kind $name $transition] $slack }
+      set through {}
+      foreach end $ends {
+        if {[at_output $end]} { lappend through [get_full_name [$end pin]] }
+      }
+      foreach output [lsort -unique $through] {
+        set slack [worst [find_timing_paths -${transition}_from $pin -to $output -path_delay $side] at_output]
+        dict set figures [list $kind-through $name>$output $transition] $slack
+      }
+    }
+  }
+}
+foreach pin $outputs {
+  set name [get_full_name $pin]
+  foreach transition {rise fall} {
+    foreach side {max min} kind {clock-to-output-max clock-to-output-min} {
+      set ends [find_timing_paths -${transition}_to $pin -path_delay $side {*}$search]
+      set slack [worst $ends from_clock]
+      if {$slack ne ""} { dict set figures [list $kind $name $transition] $slack }
+    }
+  }
+}
+puts "[dict size $figures] port path figures"
+
+# Write the block's figures for the view's session
+if {$mode eq "flat"} {
+  set out [open $::env(VIEWS_TABLE) w]
+  dict for {key slack} $figures { puts $out [list {*}$key $slack] }
+  close $out
+  puts "Wrote $::env(VIEWS_TABLE)"
+  exit 0
+}
+
+# Compare the view with the block
+set block {}
+set file [open $::env(VIEWS_TABLE)]
+while {[gets $file line] >= 0} {
+  if {[llength $line] != 4} { error "unreadable line in $::env(VIEWS_TABLE): $line" }
+  dict set block [lrange $line 0 2] [lindex $line 3]
+}
+close $file
+if {![dict size $block]} { error "$::env(VIEWS_TABLE) holds no figures" }
+
+set failures 0
+set compared 0
+set largest 0.0
+set largest_key ""
+foreach key [lsort -unique [concat [dict keys $block] [dict keys $figures]]] {
+  if {![dict exists $figures $key]} {
+    puts "FAIL [join $key]: the block has a path and the view has no arc"
+    incr failures
+    continue
+  }
+  if {![dict exists $block $key]} {
+    puts "FAIL [join $key]: the view has an arc and the block has no path"
+    incr failures
+    continue
+  }
+  set difference [expr {[dict get $figures $key] - [dict get $block $key]}]
+  incr compared
+  if {abs($difference) > abs($largest)} {
+    set largest $difference
+    set largest_key $key
+  }
+  if {abs($difference) > $tolerance} {
+    puts [format "FAIL %s: view %.1f ps, block %.1f ps, off by %+.1f ps" [join $key] \
+      [dict get $figures $key] [dict get $block $key] $difference]
+    incr failures
+  }
+}
+puts [format "Compared %d figures at the %s corner, largest difference %+.1f ps (%s)" \
+  $compared $corner $largest [join $largest_key]]
+puts "Liberty view check at the $corner corner: $failures failures"
+if {$failures} { exit 1 }
