@@ -40,6 +40,7 @@ final: $(ECO_RESULTS)/6_final.gds
 # when its stamp is newer than its database.
 synth_config = sed '/^\# floorplan$$/,$$d' flow/config.mk
 config_section = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' flow/config.mk
+finish_section = sed -n '/^\# finish$$/,$$p' flow/config.mk
 
 define write_stamp
 @mkdir -p $(STAMPS)
@@ -74,7 +75,7 @@ $(STAMPS)/eco: $(STAMPS)/route FORCE
 	$(call write_stamp, cat $< flow/eco.tcl; $(call config_section,engineering change,finish))
 
 $(STAMPS)/final: $(STAMPS)/eco FORCE
-	$(call write_stamp, cat $<; sed -n '/^\# finish$$/,$$p' flow/config.mk)
+	$(call write_stamp, cat $<; $(finish_section))
 
 # Stages
 # OpenSTA's Verilog reader rejects the signed port declarations that Yosys

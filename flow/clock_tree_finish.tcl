@@ -118,7 +118,7 @@ while {1} {
   # Put one buffer between the port and the tree, where the tree starts
   set root [$ctrl_port getNet]
   lassign [[[lindex [$root getITerms] 0] getInst] getLocation] x y
-  set net [odb::dbNet_create $block "clk_ctrl_delay_$index"]
+  set net [odb::dbNet_create $block "clk_ctrl_delayed_$index"]
   $net setSigType CLOCK
   foreach iterm [$root getITerms] {
     $iterm disconnect

@@ -15,8 +15,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(ECO_RESULTS_DIR)/5_route.spef
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+
+# Annotate both corners from the extraction
+# A master swap drops the annotation of the nets on the cell, so the file is
+# read again after every change. The wires stay, so it stays true.
+proc annotate {} {
+  global spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+annotate
 
 # Count logic cells by threshold
 # Physical-only cells (taps, fill, decap) are left out of the share.
@@ -65,9 +73,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Swap SLVT cells with slack to LVT
-# The flavours share footprint and pins, so no wire changes. Cells are taken
-# in order of falling slack. A batch that costs setup below the margin is
-# undone half by half until it holds.
+# The flavours share footprint and pins, so no wire changes. Clock tree cells
+# and cells on no timed path stay as they are, and the rest are taken in order
+# of falling slack. A batch that takes setup below the margin, or hold
+# below where it started, is undone half by half until both hold.
 set candidates {}
 foreach inst [logic_cells] {
   set name [[$inst getMaster] getName]
@@ -78,7 +87,18 @@ foreach inst [logic_cells] {
   if {$lvt eq "NULL"} {
     continue
   }
-  lappend candidates [list $inst [cell_slack $inst] $lvt]
+  set clocked [regexp {^(clkbuf_|delaybuf_|clk_ctrl_delay_)} [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  set slack [cell_slack $inst]
+  if {$clocked || $slack > 1e8} {
+    continue
+  }
+  lappend candidates [list $inst $slack $lvt]
 }
 set candidates [lsort -real -decreasing -index 1 $candidates]
 utl::info FLW 930 "[llength $candidates] SLVT cells could swap to LVT."
@@ -88,8 +108,19 @@ proc setup_wns {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
 
-# Keep setup at the margin, or where it was if it started below
+proc hold_wns {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+# Keep setup at the margin, or where it was if it started below, and hold
+# where it was
 set floor [expr {min([setup_wns], $margin)}]
+set hold_floor [expr {min([hold_wns], 0.0)}]
+proc holds {} {
+  global floor hold_floor
+  annotate
+  return [expr {[setup_wns] >= $floor && [hold_wns] >= $hold_floor}]
+}
 set index 0
 set batch 2000
 while {[slvt_share] > $slvt_limit && $index < [llength $candidates]} {
@@ -99,28 +130,83 @@ while {[slvt_share] > $slvt_limit && $index < [llength $candidates]} {
     set old([$inst getName]) [$inst getMaster]
     $inst swapMaster $lvt
   }
-  set wns [setup_wns]
-  while {$wns < $floor && [llength $chosen] > 1} {
+  while {![holds] && [llength $chosen] > 1} {
     set half [expr {[llength $chosen] / 2}]
     foreach entry [lrange $chosen $half end] {
       set inst [lindex $entry 0]
       $inst swapMaster $old([$inst getName])
     }
     set chosen [lrange $chosen 0 [expr {$half - 1}]]
-    set wns [setup_wns]
   }
-  if {$wns < $floor} {
+  if {![holds]} {
     set inst [lindex $chosen 0 0]
     $inst swapMaster $old([$inst getName])
     set batch [expr {max(1, $batch / 2)}]
   }
   incr index [llength $chosen]
-  puts [format "Swapped up to candidate %d: SLVT %.2f%%, setup WNS %.2f" $index [slvt_share] [setup_wns]]
+  puts [format "Swapped up to candidate %d: SLVT %.2f%%, setup WNS %.2f ps, hold WNS %.2f ps" \
+    $index [slvt_share] [setup_wns] [hold_wns]]
+}
+puts [format "After the swap to LVT: SLVT %.2f%% of logic cells" [slvt_share]]
+
+# Speed up the failing setup paths
+# Their combinational cells go to SLVT, hold buffers and registers aside, as
+# long as hold stays where it was. A round that gains nothing is undone.
+set floor -1e9
+for {set round 1} {$round <= 6} {incr round} {
+  set start [setup_wns]
+  if {$start >= 0.0} {
+    break
+  }
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [info exists raised([$inst getName])]} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(hold|clkbuf_|delaybuf_|clk_ctrl_delay_)} [$inst getName]] \
+          || [regexp {^(SDF|DFF|ICG|DLL)} $name] || ![regexp {_ASAP7_75t_[RL]$} $name]} {
+        continue
+      }
+      set slvt [[ord::get_db] findMaster [regsub {[RL]$} $name SL]]
+      if {$slvt eq "NULL"} {
+        continue
+      }
+      set raised([$inst getName]) [$inst getMaster]
+      $inst swapMaster $slvt
+      lappend swapped $inst
+    }
+  }
+  if {[llength $swapped] == 0} {
+    break
+  }
+  if {![holds] || [setup_wns] <= $start} {
+    foreach inst $swapped {
+      $inst swapMaster $raised([$inst getName])
+    }
+    annotate
+    puts [format "Round %d undone: %d cells would leave setup at %.2f ps" $round [llength $swapped] $start]
+    break
+  }
+  puts [format "Round %d: %d cells to SLVT, setup WNS %.2f ps, hold WNS %.2f ps" $round [llength $swapped] [setup_wns] [hold_wns]]
 }
 puts [format "After the change: SLVT %.2f%% of logic cells" [slvt_share]]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -format full_clock_expanded
+
+# Rename the control clock delay nets
+# The clock tree stage gave them their buffers' names, which a Verilog netlist
+# cannot hold twice.
+foreach net [$block getNets] {
+  if {[regexp {^clk_ctrl_delay_([0-9]+)$} [$net getName] -> index]} {
+    $net rename "clk_ctrl_delayed_$index"
+  }
+}
 
 # Write the changed database for the finishing stage
 orfs_write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
