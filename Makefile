@@ -72,7 +72,7 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call write_stamp, cat $<; $(call config_section,detailed route,engineering change))
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call write_stamp, cat $< flow/eco.tcl; $(call config_section,engineering change,finish))
+	$(call write_stamp, cat $< flow/eco_extract.tcl flow/eco.tcl; $(call config_section,engineering change,finish))
 
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	$(call write_stamp, cat $<; $(finish_section))
@@ -109,6 +109,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/5_1_grt.odb
 # finishing stage reports, extracts and streams out.
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	@mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_extract
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final $(ECO_RESULTS)/6_1_fill.odb

@@ -47,20 +47,31 @@ result [expr {abs($aspect - $target_aspect) <= 0.01 * $target_aspect}] "aspect" 
   [format "core %.3f x %.3f um, height %.3f times width (target %s)" $width $height $aspect $target_aspect]
 
 # Utilization after scan and taps
+# Fill and decap cells are left out. The 53% target holds at the start of
+# placement; once the clock tree and repair buffers are in, the block is only
+# held below 70%, where routing stays clean.
 puts "Checking utilization"
 set area 0.0
 set scan_flops 0
 set plain_flops 0
+set tree_built 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller] || [string match DECAP* [$master getName]]} { continue }
+  if {[string match clkbuf_* [$inst getName]]} { set tree_built 1 }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[string match SDFH* [$master getName]]} { incr scan_flops }
   if {[string match DFFHQN* [$master getName]]} { incr plain_flops }
 }
 set utilization [expr {100.0 * $area / ($width * $height)}]
 set target_utilization $::env(CORE_UTILIZATION)
-result [expr {abs($utilization - $target_utilization) <= 1.0}] "utilization" \
-  [format "%.2f%% with %d scan flops and taps (target %s +- 1)" $utilization $scan_flops $target_utilization]
+if {$tree_built} {
+  result [expr {$utilization <= 70.0}] "utilization" \
+    [format "%.2f%% with %d scan flops, taps, tree and repair buffers (at most 70 after the tree)" $utilization $scan_flops]
+} else {
+  result [expr {abs($utilization - $target_utilization) <= 1.0}] "utilization" \
+    [format "%.2f%% with %d scan flops and taps (target %s +- 1)" $utilization $scan_flops $target_utilization]
+}
 
 # Memories
 puts "Checking the memories"

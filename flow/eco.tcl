@@ -10,11 +10,8 @@ set block [ord::get_db_block]
 set slvt_limit $::env(ECO_SLVT_SHARE)
 set margin $::env(ECO_SETUP_MARGIN)
 
-# Extract the routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read the routed parasitics (flow/eco_extract.tcl)
 set spef $::env(ECO_RESULTS_DIR)/5_route.spef
-write_spef $spef
 
 # Annotate both corners from the extraction
 # A master swap drops the annotation of the nets on the cell, so the file is

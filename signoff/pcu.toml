@@ -48,6 +48,11 @@ names = ["csr_wdata", "csr_awaddr", "csr_araddr", "csr_wstrb"]
 reason = "registers use data bits 15 to 0 only and addresses are word aligned, so the upper data bits, upper strobes and the two low address bits are not read"
 
 [[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]", "csr_rdata[18]", "csr_rdata[19]", "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[23]", "csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[29]", "csr_rdata[31]"]
+reason = "responses are only OKAY (00) and SLVERR (10), so bit 0 is always 0; no register has a bit at 18 to 31 except the CAPABILITY identifier 0x5043, whose zero bits are these"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the other"
