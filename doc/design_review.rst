@@ -197,8 +197,12 @@ Status
 Every testbench run named above passed in ``signoff run --only
 lock,design,bench`` on commit a113bc2, so DR1 to DR4, DR6 to DR8, DR13, R1
 to R4 and R6 are covered. DR5 is covered for LANES = 3 only, the setting the
-block uses. DR10 and DR12 are met at placement (runs/lanes_three.rst) and
-wait for sign-off. DR9 is checked by the floorplan check in ``make ci-flow``.
-DR11, DR14 and DR15 wait for the clock tree, the power analysis and the
-abutment check, none of which has run. R5 is built as specified, and its
-timing waits for sign-off.
+block uses. DR9 and DR12 are met in the floorplan check on the routed block.
+DR10 is met at TT and FF and missed by 0.3 ps at SS on one crossing in the
+first full pass (runs/first_pass.rst). DR14 is met: the static drop with the
+feed points at the assumed M8 crossings is within 2% per rail. DR15 is met
+in the two-instance abutment check (hold +70.2 ps at FF). DR11 is not met:
+the memory clock pins were joined to leaves chosen by arrival, but the basis
+memories' nearest free leaves are over 100 um away, and skew reaches 106 ps
+against 80 ps. R5 is built as specified, and sign-off found no crossing
+fault in it.

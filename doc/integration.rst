@@ -48,9 +48,11 @@ The block's power pins are its M7 straps, running north to south on a
 straps are assumed to run east to west across the block at a pitch of
 21.6 um, so that every second M7 strap of each net is crossed. The block's
 static IR drop is judged with the feed points at these crossings, with
-3 mW for each 256x64 memory and 5 mW for each 256x128 memory. Since the
+3 mW for each 256x64 memory and 5 mW for each 256x128 memory. The feed
+points are listed in signoff/power_sources.toml, which flow/power_sources.tcl
+writes from the routed database with VDD straps assumed at 5.4 um and VSS
+straps at 16.2 um above the die's south edge, every 21.6 um. Since the
 drops of the levels add, the chip's own drop down to the M8 straps must be
-budgeted separately from the block's 2% per rail. The static IR-drop run
-has not been made yet.
+budgeted separately from the block's 2% per rail.
 
 M8 and M9 are left free for the chip. Signals stay on M1 to M7.
