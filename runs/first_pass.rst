@@ -86,8 +86,9 @@ minutes on 6 jobs)::
 
 LVS itself was clean. It failed only on the pending row for the missing
 shapes, which the run reads at its start and which was removed during the
-run; `signoff run ... --only lvs --out build/signoff/lvs` repeated it with
-the current list.
+run. `signoff run ... --only lvs --out build/signoff/lvs` repeated it with
+the current list and passed (the kit has no LVS deck, so the GDS's metal
+and vias are traced to the cells' pins and no device is extracted).
 
 ===================  ===================================================
 check                result
