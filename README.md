@@ -34,7 +34,9 @@ failing test, and the first full pass called for none.
 Figures come from the first full pass (runs/first_pass.rst): `make
 BUILD=build/pcu-route` through `final`, then `signoff run signoff/pcu.toml
 -D build=build/pcu-route --out build/signoff/full --record`, whose figures
-are in runs/signoff.csv. The own checks ran on the same final database.
+are in runs/signoff.csv. The layout was made with the flow of commit
+4be0f66 from the RTL of 85ca683, and the own checks ran on the same final
+database.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
