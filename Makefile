@@ -137,7 +137,7 @@ check-floorplan-fault: $(RESULTS)/3_3_place_gp.odb
 	@if $(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl CHECK_ODB=$(abspath $(BUILD)/floorplan_faults.odb) \
 	    MAX_ROUTING_LAYER=M8 RUN_LOG_NAME_STEM=check_floorplan_faults > $(BUILD)/check_floorplan_faults.log 2>&1; then \
 	  echo "FAIL: the floorplan check passed a damaged floorplan"; exit 1; fi
-	@for fault in "orientation u_fb_mem1" "fb_out_data\[5\]" "MAX_ROUTING_LAYER" "scan chain"; do \
+	@for fault in "orientation u_fb_mem1" "aspect" "stacking u_fb_mem2" "fb_out_data\[5\]" "MAX_ROUTING_LAYER" "scan chain"; do \
 	  grep -q "FAIL.*$$fault" $(BUILD)/check_floorplan_faults.log || { echo "FAIL: missed $$fault"; exit 1; }; \
 	  echo "caught: $$fault"; done
 	@echo "PASS: the floorplan check fails on the damaged floorplan"

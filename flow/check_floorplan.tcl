@@ -40,11 +40,22 @@ set width [expr {$right - $left}]
 set height [expr {$top - $bottom}]
 
 # Outline
+# The aspect ratio holds for the die. Its width must be the multiple of the
+# placement grid (0.432 um, a site and an M5 pitch) nearest to the height
+# over the ratio.
 puts "Checking the outline"
-set aspect [expr {$height / $width}]
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_height / $die_width}]
 set target_aspect $::env(CORE_ASPECT_RATIO)
-result [expr {abs($aspect - $target_aspect) <= 0.01 * $target_aspect}] "aspect" \
-  [format "core %.3f x %.3f um, height %.3f times width (target %s)" $width $height $aspect $target_aspect]
+set grid_step 0.432
+set ideal_width [expr {$die_height / $target_aspect}]
+set grid_width [expr {round($ideal_width / $grid_step) * $grid_step}]
+result [expr {abs($die_width - $grid_width) < 0.001}] "aspect" \
+  [format "die %.3f x %.3f um, height %.4f times width (target %s: width %.3f um on the %.3f um grid)" \
+    $die_width $die_height $aspect $target_aspect $grid_width $grid_step]
+set on_steps [expr {abs($width / $grid_step - round($width / $grid_step)) < 1e-6}]
+result $on_steps "core width" [format "%.3f um, %.2f grid steps" $width [expr {$width / $grid_step}]]
 
 # Utilization after scan and taps
 # Fill and decap cells are left out. The 53% target holds at the start of
@@ -127,6 +138,32 @@ for {set i 0} {$i < [llength $names]} {incr i} {
     set a [lindex $names $i]
     set b [lindex $names $j]
     if {[overlap [dict get $boxes $a] [dict get $boxes $b]] > 0} { result 0 "overlap" "$a and $b" }
+  }
+}
+
+# Stacked memories
+# A memory's M4 obstruction is wide metal, so every M4 pin of a memory
+# stacked on another must clear it by the wide spacing.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+dict for {lower lower_box} $boxes {
+  dict for {upper upper_box} $boxes {
+    lassign $lower_box lx0 ly0 lx1 ly1
+    lassign $upper_box ux0 uy0 ux1 uy1
+    if {$lower eq $upper || $ux1 <= $lx0 || $ux0 >= $lx1 || $uy0 < $ly1 - $tolerance || $uy0 > $ly1 + 1.0} continue
+    set master [[$block findInst $upper] getMaster]
+    set spacing [expr {[$m4 getSpacing [$master getWidth] [$master getHeight]] / $dbu}]
+    set lowest 1e9
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq "M4"} { set lowest [expr {min($lowest, [$shape yMin] / $dbu)}] }
+        }
+      }
+    }
+    set clearance [expr {$uy0 - $ly1 + $lowest}]
+    result [expr {$clearance >= $spacing - 0.0005}] "stacking $upper" \
+      [format "lowest M4 pin %.3f um above %s (wide spacing %.3f um)" $clearance $lower $spacing]
   }
 }
 

@@ -28,7 +28,32 @@ set user_height [expr {[$user_master getHeight] / double($dbu)}]
 set basis_width [expr {[$basis_master getWidth] / double($dbu)}]
 set basis_height [expr {[$basis_master getHeight] / double($dbu)}]
 set user_block_width [expr {2 * $user_width + 2 * $channel}]
-set user_block_height [expr {2 * $user_height}]
+
+# Gap between the stacked user memories
+# A memory's M4 obstruction is wide metal, so a pin of the memory above it
+# needs the wide spacing, not the minimum. The gap is the shortfall of the
+# pin clearance on either side, rounded up to whole M4 pitches so that the
+# upper memory's pins stay on tracks.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set wide_spacing [expr {[$m4 getSpacing [$user_master getWidth] [$user_master getHeight]] / double($dbu)}]
+set m4_pitch [expr {[$m4 getPitch] / double($dbu)}]
+set pin_bottom [$user_master getHeight]
+set pin_top 0
+foreach mterm [$user_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M4"} continue
+      set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
+      set pin_top [expr {max($pin_top, [$box yMax])}]
+    }
+  }
+}
+set clearance [expr {min($pin_bottom, [$user_master getHeight] - $pin_top) / double($dbu)}]
+set stack_gap [expr {max(0, ceil(($wide_spacing - $clearance) / $m4_pitch - 1e-6)) * $m4_pitch}]
+set user_block_height [expr {2 * $user_height + $stack_gap}]
+puts [format "User memory stack gap %.3f um: pin clearance %.3f um, wide M4 spacing %.3f um" \
+  $stack_gap $clearance $wide_spacing]
 
 # Derive the outline
 # Taps are counted as the placement check counts them. Each row holds two
@@ -50,21 +75,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # Height on a common multiple of the row and M4 track pitches (2.16 um), so
-# that memories flush with the north edge put their pins on tracks, and
-# width on one of the site and M5 track pitches (0.432 um).
+# that memories flush with the north edge put their pins on tracks. The
+# aspect ratio holds for the die, whose width is on one of the site and M5
+# track pitches (0.432 um) like the margin.
+set margin $::env(CORE_MARGIN)
 set height [expr {round($height / 2.16) * 2.16}]
-set width [expr {round(($cell_area + $macro_area + $taps * $tap_area) / $target / $height / 0.432) * 0.432}]
+set die_height [expr {$height + 2 * $margin}]
+set die_width [expr {round($die_height / $aspect / 0.432) * 0.432}]
+set width [expr {$die_width - 2 * $margin}]
 set band_bottom [expr {$basis_height + $halo}]
 set band_top [expr {$height - $user_block_height - $halo}]
 if {$band_top - $band_bottom < 16.0} {
   utl::error FLW 903 [format "Outline %.2f x %.2f um leaves no room for the feedback pins between the memories." $width $height]
 }
-puts [format "Outline %.3f x %.3f um: cells %.1f um2, taps about %.1f um2, memories %.1f um2" \
-  $width $height $cell_area [expr {$taps * $tap_area}] $macro_area]
+puts [format "Outline %.3f x %.3f um (die %.3f x %.3f um): cells %.1f um2, taps about %.1f um2, memories %.1f um2" \
+  $width $height $die_width $die_height $cell_area [expr {$taps * $tap_area}] $macro_area]
 
 # The margin keeps the outer rails inside the die and is a multiple of the
 # same 2.16 um, so the core sits on the tracks too.
-set margin $::env(CORE_MARGIN)
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
@@ -97,7 +125,7 @@ set top [expr {$margin + $height}]
 # two channel widths.
 set east_column [expr {$left + $user_width + 2 * $channel}]
 set top_row [expr {$top - $user_height}]
-set lower_row [expr {$top - 2 * $user_height}]
+set lower_row [expr {$top - 2 * $user_height - $stack_gap}]
 place_memory [memory $block u_fb_mem0*] $left $lower_row MY
 place_memory [memory $block u_fb_mem1*] $east_column $lower_row R0
 place_memory [memory $block u_fb_mem2*] $left $top_row MY
@@ -175,7 +203,6 @@ set m4_tracks [tracks $block M4 Y]
 set step 4
 set span [expr {([llength $fb_inputs] - 1) * $step * 0.048}]
 set index [first_track $m4_tracks [expr {$bottom + ($band_bottom + $band_top - $span) / 2.0}]]
-set die_width [expr {$width + 2 * $margin}]
 foreach input $fb_inputs output $fb_outputs {
   set y [lindex $m4_tracks $index]
   place_pin -pin_name $input -layer M4 -location [list 0.12 $y] -pin_size {0.240 0.024} -force_to_die_boundary
@@ -198,7 +225,6 @@ if {$x > [lindex $basis_channels 0] - 1.0 || $x > $left + 50.0} {
 }
 
 # Clock, reset and scan pins, north edge between the user block and the middle
-set die_height [expr {$height + 2 * $margin}]
 set north_pins [concat [ports $block scan_in*] [ports $block scan_en] [ports $block rst_core_n] \
   [ports $block clk_core] [ports $block clk_ctrl] [ports $block rst_ctrl_n] \
   [ports $block scan_mode] [ports $block scan_out*]]

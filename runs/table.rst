@@ -4,9 +4,13 @@ Runs
 Timing is the functional mode at SS after detailed placement, with placement
 parasitics and ideal clocks, unless the stage says otherwise. Hold is the
 worst at FF before any hold repair. Overflow is the routing estimate of
-global placement (total, and overflowed tiles). No run has been routed yet,
-so there is no DRC count. Area is the cell area after the scan swap, taps
-and memories aside, and the core outline.
+global placement (total, and overflowed tiles). Area is the cell area after
+the scan swap, taps and memories aside, and the core outline.
+
+A routed run gives sign-off's worst setup and hold over both modes and all
+three corners, global route's overflow and the router's DRC markers, and
+its area is sign-off's cell area. Sign-off reports the worst path of each
+check only, so there is no TNS for a routed run.
 
 ==========================  ====================  ======  ======  =======  ==========  ===  =====================
 record                      stage reached         WNS ps  TNS ns  hold ps  overflow    DRC  area um2, outline um
@@ -21,4 +25,5 @@ abc_script, area, LVT RVT   3_5                   -77.1   -38.1   -8.0     26.3 
 ci-flow, chosen settings    3_3, early and check  n/a     n/a     n/a      8.7 (150)   n/a  16,641, 179.7 x 250.6
 lanes_three, before         3_5                   -129.6  -82.8   n/a      n/a         n/a  15,134, 174.1 x 241.9
 lanes_three, after          3_5                   +17.1   0       n/a      n/a         n/a  16,888, 180.1 x 252.7
+first_pass (RTL 85ca683)    6_final, sign-off     -0.3    n/a     -14.8    0           2    17,549, 180.1 x 252.7
 ==========================  ====================  ======  ======  =======  ==========  ===  =====================

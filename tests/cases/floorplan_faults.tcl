@@ -10,6 +10,19 @@ $memory setOrient MY
 $memory setPlacementStatus FIRM
 puts "Mirrored [$memory getName]"
 
+# Widen the die by one placement grid step
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 432}] [$die yMax]]
+puts "Widened the die by 0.432 um"
+
+# Close the gap between the stacked west memories
+set lower [$block findInst u_fb_mem0/u_ram]
+set upper [$block findInst u_fb_mem2/u_ram]
+$lower setPlacementStatus PLACED
+$lower setLocation [[$lower getBBox] xMin] [expr {[[$upper getBBox] yMin] - [[$lower getMaster] getHeight]}]
+$lower setPlacementStatus FIRM
+puts "Moved [$lower getName] up against [$upper getName]"
+
 # Move one forwarded pin a track above its west twin
 set bpin [lindex [[$block findBTerm fb_out_data\[5\]] getBPins] 0]
 set shape [lindex [$bpin getBoxes] 0]
