@@ -80,6 +80,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # track pitches (0.432 um) like the margin.
 set margin $::env(CORE_MARGIN)
 set height [expr {round($height / 2.16) * 2.16}]
+
+# Keep the outline of RTL freeze
+# Changes made since then move the area by a few percent, which would step
+# the height by 2.16 um and take the die out of its goal.
+if {[info exists ::env(FROZEN_CORE_HEIGHT)] && $::env(FROZEN_CORE_HEIGHT) ne ""} {
+  puts [format "Core height %.3f um from the area, %.3f um as frozen" $height $::env(FROZEN_CORE_HEIGHT)]
+  set height $::env(FROZEN_CORE_HEIGHT)
+}
 set die_height [expr {$height + 2 * $margin}]
 set die_width [expr {round($die_height / $aspect / 0.432) * 0.432}]
 set width [expr {$die_width - 2 * $margin}]
