@@ -121,6 +121,11 @@ Ports
      - north
      - scan chains
 
+Every output other than `scan_out` is driven by a register of its own, whose
+output drives the pin and nothing else. Its clock-to-output delay therefore
+does not depend on the logic inside the block. A chain output `scan_out`
+passes through a buffer.
+
 Feedback record
 ---------------
 
@@ -170,13 +175,18 @@ reset drops the beat on offer and every tone group not yet sent.
 AXI4-Lite port
 --------------
 
-The port takes one write and one read at a time. A write is taken when both
-`csr_awvalid` and `csr_wvalid` are high, and `csr_awready` and `csr_wready`
-are high together in that cycle. The response follows in the next control
+The port takes one write and one read at a time. `csr_awready` and
+`csr_wready` are high while the port can take a write, that is, when no write
+response is waiting or being prepared, and each of them falls while its own
+half of a write is held. An address and data presented together are taken
+together in a cycle in which both readies are high. An address or data that
+arrives alone is taken and held, and the write is taken in the cycle in
+which the other half arrives. The response follows in the next control
 cycle, except for COMMAND and EVENT, whose response follows in the control
 cycle after the core has taken the request (two control cycles after the
-write). A read is taken when `csr_arvalid` is high and no read response is
-waiting, and the data follow in the next cycle. `csr_wstrb` selects the bytes
+write). `csr_arready` is high while no read response is waiting. A read is
+taken when `csr_arvalid` and `csr_arready` are high, and the data follow in
+the next cycle. `csr_wstrb` selects the bytes
 written to a read-write register. COMMAND and EVENT act on the whole word
 whatever the strobes are.
 
@@ -200,7 +210,8 @@ Registers
      - CAP
      - RO
      -
-     - [3:0] LANES, [7:4] orthonormalizer contexts, [31:16] 0x5043
+     - [3:0] LANES, [7:4] orthonormalizer contexts (2, 3, 3 and 4 at
+       LANES = 3, 4, 5 and 6), [31:16] 0x5043
    * - 0x004
      - CONFIG
      - RW
@@ -209,7 +220,7 @@ Registers
    * - 0x008
      - LOADING
      - RW
-     - 0x00000004
+     - 0x00000400
      - [15:0] diagonal loading, 12 fraction bits
    * - 0x00C
      - COMMAND
@@ -368,3 +379,6 @@ Where requests meet
      - SLVERR
    * - AXI4-Lite read and write at once
      - independent, in any order
+   * - AXI4-Lite write address and data in different cycles
+     - the first half is held, and the write is taken in the cycle of the
+       second

@@ -69,9 +69,42 @@ stream runs on across tone-group boundaries, so that no lane idles. Every
 other unit finishes its share of a tone group within P cycles, so in steady
 state one tone group leaves every P cycles on average.
 
-The orthonormalizer takes about 80 cycles per tone group, so ceil(80 / P)
-tone groups are interleaved in it (two at LANES = 4, three at LANES = 5 or 6),
-each with its own Y buffer.
+At LANES = 6 the Givens and covariance units take 7 cycles per user, 28 per
+tone group, rather than P / 4 = 8. The first tone group of a sounding fills
+only four of the six lanes in its last round, and a unit that keeps exactly
+the MAC array's pace can never make up those idle lane cycles, so every later
+tone group would leave 3 to 5 cycles later than the first. With the shorter
+windows R runs ahead of the MAC array, so that its lanes stay busy once the
+second tone group has started.
+
+The orthonormalizer holds a tone group for about 115 cycles, so several
+tone groups are interleaved in it, each with its own Y buffer (see the
+section Orthonormalizer for the count).
+
+In the sustained workload of the testbench (all four users, records in
+tone-group order, `res_tready` high) the cycles between beat 0 of tone group
+0 and beat 0 of tone group 255 on `res_`, times 256 / 255, must be at most
+49,152 / LANES, for every LANES from 3 to 6.
+
+A lone tone group, whose last record arrives while no other tone group is in
+flight or waiting to be sent and `res_tready` is high, has a fixed latency.
+It is counted from the core edge that samples that record on `fb_in_` to the
+edge that takes beat 0 on `res_`, and beats 1 and 2 follow in the next two
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - 3
+     - 4
+     - 5
+     - 6
+   * - lone tone group latency (cycles)
+     - 307
+     - 257
+     - 242
+     - 228
 
 With no stalls, tone group g started at cycle t passes through these slots
 of P cycles each. The order is fixed and the exact cycle is not, because any
@@ -211,8 +244,9 @@ three phi rotations, and is formed with ten real products:
    v2 = ( r11(m2 * cos phi31), r11(m2 * sin phi31) )
    v3 = ( m3, 0 )
 
-The unit handles one user every P / 4 cycles and computes the vector of every
-user, active or not. The covariance unit ignores inactive users.
+The unit handles one user every floor(P / 4) cycles, or every 7 cycles at
+LANES = 6 (see Data flow), and computes the vector of every user, active or
+not. The covariance unit ignores inactive users.
 
 Covariance
 ~~~~~~~~~~
@@ -230,9 +264,9 @@ The accumulators are exact, with 22 fraction bits:
 
 and the covariance is R_ii = sat_16(rnd_10(D_i)) (real) and
 R_ij = ( sat_16(rnd_10(O_ij.re)), sat_16(rnd_10(O_ij.im)) ) for i < j, with
-R_ji = conj(R_ij). A user costs 40 real products, so the unit has
-ceil(40 / (P / 4)) real multipliers (four at LANES = 4). With no active user,
-R is the loading alone.
+R_ji = conj(R_ij). A user costs 40 real products in a window of the Givens
+unit's length W, so the unit has ceil(40 / W) real multipliers (3, 4, 5 and 6
+at LANES = 3, 4, 5 and 6). With no active user, R is the loading alone.
 
 MAC array
 ~~~~~~~~~
@@ -296,10 +330,84 @@ i = 16..63, generated with the other tables. From N to the scaled column that
 feeds the next projection the normalization takes at most 12 cycles (seed 1,
 Newton step 6, scale 2, round 1, two spare). The implementation takes 11.
 
+A tone group's columns form one chain of steps: normalize column 0, project
+it out of column 1, normalize column 1, and so on, seven steps in all. The
+other three projections run beside the chain. A normalization takes 16
+cycles from issue to write-back, and a projection 15 (17 at LANES = 3, where
+each projection passes the three multipliers twice). With one cycle to load
+Y, one to offer the basis and one to free the buffer, a tone group stays
+112 cycles in the unit (118 at LANES = 3). The unit therefore interleaves
+ceil(stay x LANES / 192) tone groups, and the count follows from the stage
+constants in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - 3
+     - 4
+     - 5
+     - 6
+   * - slot P (cycles)
+     - 64
+     - 48
+     - 38.4
+     - 32
+   * - contexts
+     - 2
+     - 3
+     - 3
+     - 4
+
+The count is read in the CAP register.
+
 A zero column (N = 0) is replaced by the unit vector e_j. With a nonzero
 loading R has full rank, so a basis of full rank stays of full rank. A column
 whose elements saturated in Y or in a projection is normalized as it stands,
 and the arithmetic above defines its result.
+
+Orthonormality
+~~~~~~~~~~~~~~
+
+Take the elements of a basis as integers (2048 stands for 1.0) and form
+G_ij = sum over k of conj(q_ik) * q_jk for every pair of columns i <= j. The
+real and imaginary parts of G_ij must differ from 2^22 (real part, i = j)
+or from 0 (otherwise) by at most 16 x 2^11, that is, by 16 LSB of the
+element format. The bound holds for every basis written back by a sounding
+whose loading lies between 0x0200 and 0x1000, with any user mask. This
+covers every basis of the testbench's sustained
+workload and of a sounding at the reset loading. It is not claimed for
+soundings whose covariance or Y saturates.
+
+The loading sets the error. The model, run from the identity basis over up
+to twelve soundings in a row of 256 tone groups with random records, for the
+user masks 0xF, 0xB, 0x7, 0x3, 0x1, 0x8 and 0x0, gives these worst cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LOADING
+     - 0x0004
+     - 0x0040
+     - 0x0100
+     - 0x0200
+     - 0x0400
+     - 0x0800
+     - 0x1000
+   * - worst error (LSB)
+     - 1,104
+     - 62
+     - 26
+     - 10.6
+     - 6.3
+     - 2.9
+     - 2.8
+
+With a small loading the columns outside the users' span shrink to a few LSB
+after projection, and their rounding errors are then scaled up to full size
+by the normalization. The reset value of LOADING is therefore 0x0400 (0.25).
+A larger loading lowers the error only towards the rounding floor of about
+2 LSB, and makes the basis follow the users more slowly.
 
 Basis word
 ~~~~~~~~~~
@@ -453,7 +561,9 @@ Each domain has its own asynchronous active-low reset, `rst_core_n` and
 `rst_ctrl_n`. In `pcu_reset_sync` the reset is asserted asynchronously into a
 two-stage synchroniser, whose output passes through two plain flip-flops of
 the same domain. The second of these drives every synchronous reset of the
-domain, so both assertion and release are aligned to the clock. In scan mode
+domain, so both assertion and release are aligned to the clock. The first
+gives the reset one cycle ahead to the AXI4-Lite ready registers, which must
+be low exactly while the control domain is in reset. In scan mode
 (`scan_mode` high) the output is held inactive, so that the chains shift and
 capture whatever the reset pins do. Every other
 register resets synchronously, because ASAP7's scan flip-flops have no

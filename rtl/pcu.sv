@@ -45,6 +45,7 @@ module pcu #(
 
   logic         core_rst;
   logic         ctrl_rst;
+  logic         ctrl_rst_next;
 
   logic [1:0]   config_segment;
   logic [3:0]   config_mask;
@@ -109,6 +110,7 @@ module pcu #(
   logic         q_ready;
   logic [383:0] q_data;
   logic [8:0]   q_tag;
+  logic [3:0]   orth_contexts;
 
   logic         flush;
   logic         current_sounding;
@@ -139,14 +141,16 @@ module pcu #(
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (scan_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .rst_next  ()
   );
 
   pcu_reset_sync u_ctrl_reset_sync (
     .clk       (clk_ctrl),
     .rst_n     (rst_ctrl_n),
     .test_mode (scan_mode),
-    .rst       (ctrl_rst)
+    .rst       (ctrl_rst),
+    .rst_next  (ctrl_rst_next)
   );
 
   // Registers
@@ -155,6 +159,7 @@ module pcu #(
   ) u_csr (
     .clk_ctrl          (clk_ctrl),
     .rst_ctrl          (ctrl_rst),
+    .rst_ctrl_next     (ctrl_rst_next),
     .clk_core          (clk_core),
     .rst_core          (core_rst),
     .csr_awvalid       (csr_awvalid),
@@ -175,6 +180,7 @@ module pcu #(
     .csr_rdata         (csr_rdata),
     .csr_rresp         (csr_rresp),
     .irq               (irq),
+    .orth_contexts     (orth_contexts),
     .config_segment    (config_segment),
     .config_mask       (config_mask),
     .config_last       (config_last),
@@ -389,7 +395,8 @@ module pcu #(
     .q_valid (q_valid),
     .q_ready (q_ready),
     .q_data  (q_data),
-    .q_tag   (q_tag)
+    .q_tag   (q_tag),
+    .contexts (orth_contexts)
   );
 
   // Egress

@@ -25,8 +25,10 @@ module pcu_covar #(
 
   // Each window of SLOTS cycles weights the waiting user (8 products) and
   // accumulates the user before it (32 products) on MULTIPLIERS multipliers.
-  localparam int SLOTS       = 48 / LANES;
-  localparam int MULTIPLIERS = (40 * LANES + 47) / 48;
+  // The window is one cycle short of the MAC array's share at LANES = 6, as
+  // in the Givens unit.
+  localparam int SLOTS       = (LANES == 6) ? 7 : 48 / LANES;
+  localparam int MULTIPLIERS = (40 + SLOTS - 1) / SLOTS;
 
   // Accumulator x holds D_x for x < 4, then the real and imaginary parts of
   // O_01, O_02, O_03, O_12, O_13, O_23, in the field order of r_data.

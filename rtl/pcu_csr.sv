@@ -4,6 +4,7 @@ module pcu_csr #(
 ) (
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
+  input  logic        rst_ctrl_next,
   input  logic        clk_core,
   input  logic        rst_core,
 
@@ -25,6 +26,8 @@ module pcu_csr #(
   output logic [31:0] csr_rdata,
   output logic [1:0]  csr_rresp,
   output logic        irq,
+
+  input  logic [3:0]  orth_contexts,
 
   output logic [1:0]  config_segment,
   output logic [3:0]  config_mask,
@@ -65,19 +68,47 @@ module pcu_csr #(
   localparam logic [9:0] ADDRESS_STRAY = 10'h00B;
   localparam logic [9:0] ADDRESS_STORED = 10'h00C;
 
+  localparam logic [31:0] READ_BITS = 32'h5043_FFFF;
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [3:0] CONTEXTS = (LANES <= 4) ? 4'd2 : 4'd3;
-  localparam logic [31:0] CAPABILITY = {16'h5043, 8'h00, CONTEXTS, 4'(LANES)};
 
+  logic        write_ready;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic [9:0]  held_address;
+  logic        data_held;
+  logic [15:0] held_data;
+  logic [1:0]  held_strobes;
   logic [9:0]  write_address;
+  logic [15:0] write_data;
+  logic [1:0]  write_strobes;
   logic [9:0]  read_address;
   logic        write_take;
   logic        read_take;
   logic        write_wait;
   logic        wait_command;
   logic        code_valid;
+
+  logic        response_idle;
+  logic        response_okay;
+  logic        response_valid;
+  logic        response_error;
+  logic        response_valid_next;
+  logic        response_error_next;
+  logic        write_wait_next;
+  logic        address_held_next;
+  logic        data_held_next;
+
+  logic        read_idle;
+  logic        read_okay;
+  logic [31:0] read_data_inverse;
+  logic        read_valid;
+  logic        read_valid_next;
+  logic        read_error_next;
+  logic [31:0] read_data_next;
 
   logic [3:0]  irq_enable;
   logic        request_toggle;
@@ -101,104 +132,153 @@ module pcu_csr #(
   logic [31:0] read_word;
   logic        read_mapped;
 
-  // Take a write only with both address and data present
-  assign write_address = csr_awaddr[11:2];
-  assign write_take = csr_awvalid && csr_wvalid && !csr_bvalid && !write_wait && !rst_ctrl;
-  assign csr_awready = write_take;
-  assign csr_wready = write_take;
-  assign code_valid = (csr_wdata[2:0] >= 3'd1) && (csr_wdata[2:0] <= 3'd4);
+  // Port registers drive the csr_ pins alone and take the next value of the
+  // port state. The internal copies hold the complement, because synthesis
+  // merges registers of equal next state, even when they are marked keep.
+  assign response_valid = !response_idle;
+  assign response_error = !response_okay;
+  assign read_valid = !read_idle;
 
-  // Write side, control domain
+  // Take the address and the data, together or one after the other. A half
+  // that arrives alone is held until the other half arrives.
+  assign write_ready = !response_valid && !write_wait && !rst_ctrl;
+  assign address_take = csr_awvalid && write_ready && !address_held;
+  assign data_take = csr_wvalid && write_ready && !data_held;
+  assign write_take = (address_held || address_take) && (data_held || data_take);
+  assign write_address = address_held ? held_address : csr_awaddr[11:2];
+  assign write_data = data_held ? held_data : csr_wdata[15:0];
+  assign write_strobes = data_held ? held_strobes : csr_wstrb[1:0];
+  assign code_valid = (write_data[2:0] >= 3'd1) && (write_data[2:0] <= 3'd4);
+
+  assign address_held_next = !rst_ctrl && !write_take && (address_held || address_take);
+  assign data_held_next = !rst_ctrl && !write_take && (data_held || data_take);
+
+  always_ff @(posedge clk_ctrl) begin
+    if (address_take) begin
+      held_address <= csr_awaddr[11:2];
+    end
+    if (data_take) begin
+      held_data <= csr_wdata[15:0];
+      held_strobes <= csr_wstrb[1:0];
+    end
+  end
+
+  // Write response
+  always_comb begin
+    response_valid_next = response_valid;
+    response_error_next = response_error;
+    write_wait_next = write_wait;
+    if (rst_ctrl) begin
+      response_valid_next = 1'b0;
+      response_error_next = 1'b0;
+      write_wait_next = 1'b0;
+    end else if (write_take) begin
+      case (write_address)
+        ADDRESS_CONFIG, ADDRESS_LOADING, ADDRESS_IRQ_ENABLE: begin
+          response_valid_next = 1'b1;
+          response_error_next = 1'b0;
+        end
+        ADDRESS_COMMAND: begin
+          write_wait_next = 1'b1;
+          response_error_next = !code_valid;
+        end
+        ADDRESS_EVENT: begin
+          write_wait_next = 1'b1;
+          response_error_next = 1'b0;
+        end
+        default: begin
+          response_valid_next = 1'b1;
+          response_error_next = 1'b1;
+        end
+      endcase
+    end else if (write_wait) begin
+      // The core took the request on the core edge between two control edges.
+      write_wait_next = 1'b0;
+      response_valid_next = 1'b1;
+      if (wait_command && !request_accepted) begin
+        response_error_next = 1'b1;
+      end
+    end else if (csr_bready) begin
+      response_valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    csr_awready <= !rst_ctrl_next && !response_valid_next && !write_wait_next && !address_held_next;
+    csr_wready <= !rst_ctrl_next && !response_valid_next && !write_wait_next && !data_held_next;
+    csr_bvalid <= response_valid_next;
+    csr_bresp <= {response_error_next, 1'b0};
+    response_idle <= !response_valid_next;
+    response_okay <= !response_error_next;
+    write_wait <= write_wait_next;
+    address_held <= address_held_next;
+    data_held <= data_held_next;
+  end
+
+  // Registers and requests, control domain
   always_ff @(posedge clk_ctrl) begin
     if (rst_ctrl) begin
       config_segment <= 2'd0;
       config_mask <= 4'hF;
       config_last <= 8'hFF;
-      config_loading <= 16'h0004;
+      config_loading <= 16'h0400;
       irq_enable <= 4'h0;
       request_toggle <= 1'b0;
       request_clear <= 1'b0;
       request_code <= 3'd0;
       request_mask <= 4'h0;
-      write_wait <= 1'b0;
       wait_command <= 1'b0;
-      csr_bvalid <= 1'b0;
-      csr_bresp <= OKAY;
     end else if (write_take) begin
       case (write_address)
         ADDRESS_CONFIG: begin
-          if (csr_wstrb[0]) begin
-            config_segment <= csr_wdata[1:0];
-            config_mask <= csr_wdata[7:4];
+          if (write_strobes[0]) begin
+            config_segment <= write_data[1:0];
+            config_mask <= write_data[7:4];
           end
-          if (csr_wstrb[1]) begin
-            config_last <= csr_wdata[15:8];
+          if (write_strobes[1]) begin
+            config_last <= write_data[15:8];
           end
-          csr_bvalid <= 1'b1;
-          csr_bresp <= OKAY;
         end
         ADDRESS_LOADING: begin
-          if (csr_wstrb[0]) begin
-            config_loading[7:0] <= csr_wdata[7:0];
+          if (write_strobes[0]) begin
+            config_loading[7:0] <= write_data[7:0];
           end
-          if (csr_wstrb[1]) begin
-            config_loading[15:8] <= csr_wdata[15:8];
+          if (write_strobes[1]) begin
+            config_loading[15:8] <= write_data[15:8];
           end
-          csr_bvalid <= 1'b1;
-          csr_bresp <= OKAY;
         end
         ADDRESS_IRQ_ENABLE: begin
-          if (csr_wstrb[0]) begin
-            irq_enable <= csr_wdata[3:0];
+          if (write_strobes[0]) begin
+            irq_enable <= write_data[3:0];
           end
-          csr_bvalid <= 1'b1;
-          csr_bresp <= OKAY;
         end
         ADDRESS_COMMAND: begin
           if (code_valid) begin
             request_toggle <= !request_toggle;
             request_clear <= 1'b0;
-            request_code <= csr_wdata[2:0];
+            request_code <= write_data[2:0];
           end
-          write_wait <= 1'b1;
           wait_command <= 1'b1;
-          csr_bresp <= code_valid ? OKAY : SLVERR;
         end
         ADDRESS_EVENT: begin
           request_toggle <= !request_toggle;
           request_clear <= 1'b1;
-          request_mask <= csr_wdata[3:0];
-          write_wait <= 1'b1;
+          request_mask <= write_data[3:0];
           wait_command <= 1'b0;
-          csr_bresp <= OKAY;
-        end
-        default: begin
-          csr_bvalid <= 1'b1;
-          csr_bresp <= SLVERR;
         end
       endcase
-    end else if (write_wait) begin
-      // The core took the request on the core edge between two control edges.
-      write_wait <= 1'b0;
-      csr_bvalid <= 1'b1;
-      if (wait_command && !request_accepted) begin
-        csr_bresp <= SLVERR;
-      end
-    end else if (csr_bready) begin
-      csr_bvalid <= 1'b0;
     end
   end
 
   // Read side, control domain
   assign read_address = csr_araddr[11:2];
-  assign csr_arready = !csr_rvalid && !rst_ctrl;
-  assign read_take = csr_arvalid && csr_arready;
+  assign read_take = csr_arvalid && !read_valid && !rst_ctrl;
   assign status_word = {16'd0, status_next_group, 3'd0, rst_core, status_init_busy, 2'(status_alive[0]) + 2'(status_alive[1]), status_starting};
 
   always_comb begin
     read_mapped = 1'b1;
     case (read_address)
-      ADDRESS_CAP: read_word = CAPABILITY;
+      ADDRESS_CAP: read_word = {16'h5043, 8'h00, orth_contexts, 4'(LANES)};
       ADDRESS_CONFIG: read_word = {16'd0, config_last, config_mask, 2'd0, config_segment};
       ADDRESS_LOADING: read_word = {16'd0, config_loading};
       ADDRESS_COMMAND: read_word = '0;
@@ -217,20 +297,41 @@ module pcu_csr #(
     endcase
   end
 
+  always_comb begin
+    read_valid_next = read_valid;
+    read_error_next = !read_okay;
+    read_data_next = ~read_data_inverse;
+    if (rst_ctrl) begin
+      read_valid_next = 1'b0;
+      read_error_next = 1'b0;
+      read_data_next = '0;
+    end else if (read_take) begin
+      read_valid_next = 1'b1;
+      read_error_next = !read_mapped;
+      read_data_next = read_word;
+    end else if (csr_rready) begin
+      read_valid_next = 1'b0;
+    end
+
+    // Keep the bits that no register returns at 0, so that synthesis ties
+    // them off
+    read_data_next = read_data_next & READ_BITS;
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    csr_arready <= !rst_ctrl_next && !read_valid_next;
+    csr_rvalid <= read_valid_next;
+    csr_rresp <= {read_error_next, 1'b0};
+    csr_rdata <= read_data_next;
+    read_idle <= !read_valid_next;
+    read_okay <= !read_error_next;
+    read_data_inverse <= ~read_data_next;
+  end
+
   always_ff @(posedge clk_ctrl) begin
     if (rst_ctrl) begin
-      csr_rvalid <= 1'b0;
-      csr_rdata <= '0;
-      csr_rresp <= OKAY;
       irq <= 1'b0;
     end else begin
-      if (read_take) begin
-        csr_rvalid <= 1'b1;
-        csr_rdata <= read_word;
-        csr_rresp <= read_mapped ? OKAY : SLVERR;
-      end else if (csr_rready) begin
-        csr_rvalid <= 1'b0;
-      end
       irq <= |(event_bits & irq_enable);
     end
   end

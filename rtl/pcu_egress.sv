@@ -80,6 +80,17 @@ module pcu_egress (
   logic [127:0] push_data;
 
   logic         out_sounding;
+  logic         out_idle;
+  logic         out_valid;
+  logic         out_last;
+  logic [9:0]   out_user_inverse;
+  logic [9:0]   out_user;
+  logic [127:0] out_data_inverse;
+  logic [127:0] out_data;
+  logic         out_valid_next;
+  logic [9:0]   out_user_next;
+  logic         out_last_next;
+  logic [127:0] out_data_next;
   logic         skid_valid;
   logic [127:0] skid_data;
   logic [9:0]   skid_user;
@@ -231,20 +242,45 @@ module pcu_egress (
     endcase
   end
 
-  // Output register and skid entry
-  assign out_move = !res_tvalid || res_tready;
-  assign last_accept = res_tvalid && res_tready && res_tlast;
+  // Next beat on offer
+  assign out_move = out_idle || res_tready;
+  assign last_accept = out_valid && res_tready && out_last;
+  assign out_valid_next = out_move ? (skid_valid || push) : out_valid;
+
+  always_comb begin
+    out_user_next = out_user;
+    out_data_next = out_data;
+    if (out_move && skid_valid) begin
+      out_user_next = skid_user;
+      out_data_next = skid_data;
+    end else if (out_move && push) begin
+      out_user_next = {line_group, line_beat};
+      out_data_next = push_data;
+    end
+  end
+
+  assign out_last_next = out_user_next[1:0] == 2'd2;
+
+  // Port registers drive the res_ pins alone. The internal copies hold the
+  // complement, because synthesis merges registers of equal next state,
+  // even when they are marked keep.
+  assign out_valid = !out_idle;
+  assign out_user = ~out_user_inverse;
+  assign out_last = out_user[1:0] == 2'd2;
+  assign out_data = ~out_data_inverse;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       res_tvalid <= 1'b0;
+      out_idle <= 1'b1;
       skid_valid <= 1'b0;
       stream_busy <= 1'b0;
       sent_event <= 1'b0;
       done_event <= 1'b0;
     end else begin
+      res_tvalid <= out_valid_next;
+      out_idle <= !out_valid_next;
       if (out_move) begin
-        res_tvalid <= skid_valid || push;
         skid_valid <= 1'b0;
       end else if (push) begin
         skid_valid <= 1'b1;
@@ -264,13 +300,9 @@ module pcu_egress (
   );
 
   always_ff @(posedge stream_clk) begin
-    if (out_move) begin
-      if (skid_valid) begin
-        res_tdata <= skid_data;
-      end else if (push) begin
-        res_tdata <= push_data;
-      end
-    end else if (push) begin
+    res_tdata <= out_data_next;
+    out_data_inverse <= ~out_data_next;
+    if (!out_move && push) begin
       skid_data <= push_data;
     end
   end
@@ -279,22 +311,22 @@ module pcu_egress (
     if (rst) begin
       res_tuser <= '0;
       res_tlast <= 1'b0;
+      out_user_inverse <= '1;
       out_sounding <= 1'b0;
       skid_user <= '0;
       skid_sounding <= 1'b0;
-    end else if (out_move) begin
-      if (skid_valid) begin
-        res_tuser <= skid_user;
-        res_tlast <= skid_user[1:0] == 2'd2;
+    end else begin
+      res_tuser <= out_user_next;
+      res_tlast <= out_last_next;
+      out_user_inverse <= ~out_user_next;
+      if (out_move && skid_valid) begin
         out_sounding <= skid_sounding;
-      end else if (push) begin
-        res_tuser <= {line_group, line_beat};
-        res_tlast <= line_beat == 2'd2;
+      end else if (out_move && push) begin
         out_sounding <= line_sounding;
+      end else if (!out_move && push) begin
+        skid_user <= {line_group, line_beat};
+        skid_sounding <= line_sounding;
       end
-    end else if (push) begin
-      skid_user <= {line_group, line_beat};
-      skid_sounding <= line_sounding;
     end
   end
 

@@ -23,9 +23,15 @@ module pcu_givens #(
 
   import pcu_tables_pkg::cosine_entry;
 
-  // A user takes SLOTS cycles, at least 8, and its results land up to slot 10,
-  // so the windows of two users overlap at LANES = 5 and 6.
-  localparam int SLOTS = 48 / LANES;
+  // A user takes SLOTS cycles and its results land up to slot 10, so the
+  // windows of two users overlap at LANES = 5 and 6. At LANES = 6 a window of
+  // 48 / LANES = 8 cycles would equal the MAC array's share exactly, and the
+  // lanes that idle at the end of the first tone group would never be made
+  // up. The window is one cycle shorter there, so V1 issues in the first
+  // slot free after it, two cycles after V0.
+  localparam int SLOTS = (LANES == 6) ? 7 : 48 / LANES;
+  localparam bit LATE_V1 = SLOTS < 8;
+  localparam int BUILD_SLOT = LATE_V1 ? SLOTS - 1 : 7;
 
   typedef enum logic [2:0] {
     STEP_IDLE,
@@ -111,6 +117,9 @@ module pcu_givens #(
   logic signed [11:0] round_re;
   logic signed [11:0] round_im;
   logic signed [11:0] held_im;
+  logic signed [11:0] held_m1;
+  logic [8:0]   held_phi21;
+  logic         late_v1;
 
   logic         build_valid;
   logic         build_move;
@@ -149,7 +158,7 @@ module pcu_givens #(
   assign out_take  = out_valid && vec_ready;
   assign occupancy = 3'(inflight) + 3'(build_valid) + 3'(out_valid);
   assign room      = occupancy < 3'd2 || (occupancy == 3'd2 && out_take);
-  assign launch    = window_free && record_next && room;
+  assign launch    = window_free && record_next && room && !(LATE_V1 && step_q[0] == STEP_V0);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -187,9 +196,13 @@ module pcu_givens #(
   end
 
   // Product schedule of one user
+  assign late_v1 = LATE_V1 && step_q[1] == STEP_V0;
+
   always_comb begin
     issue_step = STEP_IDLE;
-    if (busy) begin
+    if (late_v1) begin
+      issue_step = STEP_V1;
+    end else if (busy) begin
       case (slot)
         4'd0:    issue_step = STEP_T_M2;
         4'd3:    issue_step = STEP_M0_M1;
@@ -237,6 +250,9 @@ module pcu_givens #(
       4'd6:    phi_right = phi11;
       default: phi_right = phi21;
     endcase
+    if (late_v1) begin
+      phi_right = held_phi21;
+    end
   end
 
   // Fold phi into the quarter-wave table
@@ -272,6 +288,10 @@ module pcu_givens #(
       default: begin
       end
     endcase
+    if (late_v1) begin
+      re_a_next = held_m1;
+      im_a_next = held_m1;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -310,6 +330,16 @@ module pcu_givens #(
     held_im <= round_im;
   end
 
+  // Keep m1 and phi21 for a late V1, after the window has moved on
+  always_ff @(posedge gated_clk) begin
+    if (round_step == STEP_M0_M1) begin
+      held_m1 <= round_im;
+    end
+    if (issue_step == STEP_V0) begin
+      held_phi21 <= phi21;
+    end
+  end
+
   // Collect the user's vector
   always_ff @(posedge gated_clk) begin
     if (round_step == STEP_V2) begin
@@ -321,7 +351,7 @@ module pcu_givens #(
     if (round_step == STEP_V1) begin
       build_v1 <= {round_im, round_re};
     end
-    if (busy && slot == 4'd7) begin
+    if (busy && slot == 4'(BUILD_SLOT)) begin
       build_v3   <= left_sin;
       build_snr  <= snr;
       build_user <= user;

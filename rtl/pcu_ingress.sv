@@ -22,6 +22,8 @@ module pcu_ingress (
   output logic        stray_event
 );
 
+  logic       beat_idle;
+  logic [63:0] beat_data;
   logic [1:0] beat_segment;
   logic [1:0] beat_user;
   logic [7:0] beat_group;
@@ -29,22 +31,32 @@ module pcu_ingress (
   logic       group_open;
   logic       store;
 
-  // Forward every beat through one register
+  // Forward every beat through one register. The port copy drives the pins
+  // alone, and a second copy feeds the decode. That copy holds the valid
+  // inverted and the data without reset, because synthesis merges registers
+  // of equal next state, even when they are marked keep.
   always_ff @(posedge clk) begin
     if (rst) begin
       fb_out_valid <= 1'b0;
       fb_out_data <= '0;
+      beat_idle <= 1'b1;
     end else begin
       fb_out_valid <= fb_in_valid;
       fb_out_data <= fb_in_data;
+      beat_idle <= !fb_in_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    beat_data <= fb_in_data;
+  end
+
+
   // Decode the forwarded beat
-  assign beat_segment = fb_out_data[63:62];
-  assign beat_user = fb_out_data[61:60];
-  assign beat_group = fb_out_data[59:52];
-  assign own_segment = fb_out_valid && (beat_segment == armed_segment);
+  assign beat_segment = beat_data[63:62];
+  assign beat_user = beat_data[61:60];
+  assign beat_group = beat_data[59:52];
+  assign own_segment = !beat_idle && (beat_segment == armed_segment);
 
   // A start in this cycle reads the memory before this record could be
   // written, so its tone group counts as started already.
@@ -68,7 +80,7 @@ module pcu_ingress (
     if (store) begin
       write_user <= beat_user;
       write_group <= beat_group;
-      write_record <= fb_out_data[51:0];
+      write_record <= beat_data[51:0];
     end
   end
 

@@ -15,12 +15,10 @@ module pcu_orth #(
   output logic         q_valid,
   input  logic         q_ready,
   output logic [383:0] q_data,
-  output logic [8:0]   q_tag
-);
+  output logic [8:0]   q_tag,
 
-  // Interleave ceil(80 / P) tone groups
-  localparam int CONTEXTS = (80 * LANES + 191) / 192;
-  localparam int CONTEXT_BITS = (CONTEXTS > 2) ? 2 : 1;
+  output logic [3:0]   contexts
+);
 
   // A projection has four complex products, so a fifth or sixth multiplier
   // would never be given work. With three, the fourth product follows a
@@ -42,6 +40,14 @@ module pcu_orth #(
   localparam int NORM_STAGE = SQUARE_STAGE + 1;
   localparam int SCALE_STAGE = 11;
   localparam int NORMALIZATION_STAGES = 16;
+
+  // Interleave as many tone groups as one group's stay takes slots of
+  // 192 / LANES cycles. A group takes its Y, normalizes four columns and
+  // projects three times in a chain, then offers its basis and frees its
+  // buffer. The other three projections run beside the chain.
+  localparam int GROUP_CYCLES = 4 * NORMALIZATION_STAGES + 3 * PROJECTION_STAGES + 3;
+  localparam int CONTEXTS = (GROUP_CYCLES * LANES + 191) / 192;
+  localparam int CONTEXT_BITS = (CONTEXTS > 4) ? 3 : (CONTEXTS > 2) ? 2 : 1;
 
   // Projections this far apart would meet on the complex multipliers
   function automatic logic projection_conflict(input int distance);
@@ -996,5 +1002,7 @@ module pcu_orth #(
   end
 
   assign q_tag = buffer_tags[send_pointer];
+
+  assign contexts = 4'(CONTEXTS);
 
 endmodule

@@ -3,7 +3,8 @@ module pcu_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_next
 );
 
   logic [1:0] sync;
@@ -28,5 +29,9 @@ module pcu_reset_sync (
   // Hold the domain out of reset in test mode, so that the tester's chains
   // shift and capture whatever the reset pin does.
   assign rst = reset_retimed & !test_mode;
+
+  // Give the reset one cycle ahead, for port registers that must be low
+  // exactly while the domain is in reset
+  assign rst_next = reset_pipe & !test_mode;
 
 endmodule
