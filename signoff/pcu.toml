@@ -66,14 +66,14 @@ reason = "in shift mode scan_mode holds the synchronised resets inactive, so the
 [[coverage.exclude]]
 module = "pcu_givens"
 text = ["if (scaled > 14'sd2047) begin", "end else if (scaled < -14'sd2048) begin"]
-reason = "every multiplier operand is a cosine table entry, at most 2047 in magnitude when negated too, or an earlier rounded product of at most 2046, so no product exceeds 2047 x 2047 in magnitude and round_q11 never saturates"
+reason = "every multiplier operand is a cosine table entry, at most 2047 in magnitude when negated too, or an earlier rounded product of at most 2046, so no product exceeds 2047 x 2047 in magnitude and round_q11 never saturates. The final else arm is counted on the same 'end else if' line and is covered, but an exclusion matches whole source lines, so signoff leaves that arm out too and cannot do otherwise while both arms share the line."
 
 [[coverage.exclude]]
 module = "pcu_covar"
 text = ["if (scaled > 14'sd2047) begin", "end else if (scaled < -14'sd2048) begin"]
-reason = "the factor is an SNR weight of at most 2047 or a weighted element in -2047 to 2046 (negated for the subtracted term) and the other operand a steering vector element in -2046 to 2047, so no product exceeds 2047 x 2047 in magnitude and round_q11 never saturates"
+reason = "the factor is an SNR weight of at most 2047 or a weighted element in -2047 to 2046 (negated for the subtracted term) and the other operand a steering vector element in -2046 to 2047, so no product exceeds 2047 x 2047 in magnitude and round_q11 never saturates. The final else arm is counted on the same 'end else if' line and is covered, but an exclusion matches whole source lines, so signoff leaves that arm out too and cannot do otherwise while both arms share the line."
 
 [[coverage.exclude]]
 module = "pcu_covar"
 text = ["end else if (scaled < -19'sd32768) begin"]
-reason = "a diagonal sum is a loading and products of same-signed parts, never negative, and an off-diagonal part sums at most two products of elements of at most 2047 in magnitude for each of four users, so no sum is below -33,521,672, and only a sum below -32768 x 1024 can round below -32768"
+reason = "a diagonal sum is a loading and products of same-signed parts, never negative, and an off-diagonal part sums at most two products of elements of at most 2047 in magnitude for each of four users, so no sum is below -33,521,672, and only a sum below -32768 x 1024 can round below -32768. The final else arm is counted on the same 'end else if' line and is covered, but an exclusion matches whole source lines, so signoff leaves that arm out too and cannot do otherwise while both arms share the line."

@@ -40,14 +40,53 @@ module pcu_tb;
 
   localparam int MAX_SOUNDINGS = 24;
 
-  // Core edges from reset pin assertion until the outputs must be idle
-  localparam longint RESET_ACTS = 4;
+  // Register reset values
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_FFF0;
+  localparam logic [15:0] LOADING_RESET = 16'h0400;
+
+  // Edges from reset pin assertion until the outputs must be idle. The synchroniser asserts at once, two plain
+  // flops follow, and the registers reset on the edge after the second.
+  localparam longint RESET_ACTS = 2;
 
   // Core edges from reset pin release until the block runs for sure
   localparam longint RESET_SETTLES = 10;
 
   // Control cycles that irq may lag an event or an enable
   localparam longint IRQ_SETTLE = 5;
+
+  // Orthonormality bound in LSB of the element format, for soundings whose loading lies in this range
+  localparam longint ORTHONORMALITY_LSB = 16;
+  localparam logic [15:0] BOUND_LOADING_LOW = 16'h0200;
+  localparam logic [15:0] BOUND_LOADING_HIGH = 16'h1000;
+
+  // A squared column norm from 2^32 up would take the inverse square root's top leading-pair code
+  localparam longint NORM_CEILING = 64'h1_0000_0000;
+
+  // Core cycles that a basis initialization runs once the core takes it
+  localparam longint INIT_CYCLES = 256;
+
+  // Orthonormalizer contexts in CAP, by lane count
+  function automatic int orthonormalizer_contexts(input int lane_count);
+    case (lane_count)
+      3: return 2;
+      4: return 3;
+      5: return 3;
+      6: return 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Core edges from the edge that samples the last record of a lone tone group to the edge that takes its
+  // beat 0, by lane count
+  function automatic longint lone_latency(input int lane_count);
+    case (lane_count)
+      3: return 307;
+      4: return 257;
+      5: return 242;
+      6: return 228;
+      default: return 0;
+    endcase
+  endfunction
 
   // Clocks, resets and ports
   real period_ns;
@@ -188,6 +227,24 @@ module pcu_tb;
   longint snd_final_beat0_cycle [MAX_SOUNDINGS];
   longint snd_last_beat_cycle [MAX_SOUNDINGS];
 
+  // Basis checks and what they saw. A stored basis counts as bounded when it is the identity or met the
+  // orthonormality bound, because a sounding's error depends on its seed too.
+  bit basis_bounded [256];
+  bit partial_bounded;
+  logic [383:0] partial_seen;
+  int bounded_count;
+  longint worst_orthonormality;
+  longint largest_norm;
+  longint init_taken_cycle;
+
+  // Lone tone group being timed
+  int lanes;
+  bit timed_active;
+  int timed_sounding;
+  int timed_group;
+  longint timed_ready_cycle;
+  int timed_count;
+
   // Stored bases, with a second candidate where a core reset hid a write-back
   logic [383:0] basis [256];
   logic [383:0] basis_alternative [256];
@@ -246,6 +303,8 @@ module pcu_tb;
   // AXI4-Lite monitor
   int writes_outstanding;
   int reads_outstanding;
+  bit address_pending;
+  bit data_pending;
   logic csr_previous_bvalid;
   logic csr_previous_bready;
   logic [1:0] csr_previous_bresp;
@@ -415,9 +474,23 @@ module pcu_tb;
       snd_complete[s]++;
   endfunction
 
+  // Time a tone group whose last record arrives while no other tone group is in flight or ready
+  function automatic void time_if_lone(input int s, input int group);
+    if (partial_active || expected_queue.size() == 0 || command_in_flight || core_resetting() ||
+        ctrl_resetting() || res_tready !== 1'b1 || ready_percent < 100)
+      return;
+    if (expected_queue[0].sounding != s || expected_queue[0].group != group)
+      return;
+    timed_active = 1'b1;
+    timed_sounding = s;
+    timed_group = group;
+    timed_ready_cycle = core_cycle;
+  endfunction
+
   function automatic void take_record(input logic [63:0] record);
     int s;
     int group;
+    int complete_before;
     logic [1:0] user;
     case (classify(record))
       RECORD_STORED: begin
@@ -428,8 +501,12 @@ module pcu_tb;
           snd_first_record_cycle[s] = core_cycle;
         snd_records[s][group][user] = record[51:0];
         snd_delivered[s][group][user] = 1'b1;
+        complete_before = snd_complete[s];
         advance_complete(s);
         stored_count++;
+        timed_active = 1'b0;
+        if (snd_complete[s] == complete_before + 1)
+          time_if_lone(s, complete_before);
       end
       RECORD_STRAY: begin
         stray_count++;
@@ -452,7 +529,7 @@ module pcu_tb;
     return model_basis(records, snd_mask[s], snd_loading[s], seed);
   endfunction
 
-  // Reach the model through these two functions only, because each caller of a function gets its own copy.
+  // Reach the model through these functions only, because each caller of a function gets its own copy.
   function automatic logic [383:0] model_basis(input logic [207:0] records, input logic [3:0] mask,
                                                input logic [15:0] loading, input logic [383:0] seed);
     return tone_group(records, mask, loading, seed);
@@ -468,9 +545,130 @@ module pcu_tb;
     return 1'b0;
   endfunction
 
+  // True when the covariance or Y of a tone group holds a saturated part
+  function automatic bit model_saturates(input logic [207:0] records, input logic [3:0] mask,
+                                         input logic [15:0] loading, input logic [383:0] seed);
+    logic [255:0] r;
+    logic [511:0] product;
+    r = covariance(records, mask, loading);
+    product = mac(r, seed);
+    for (int e = 0; e < 16; e++)
+      if (r[16*e +: 16] == 16'h7FFF || r[16*e +: 16] == 16'h8000)
+        return 1'b1;
+    for (int e = 0; e < 32; e++)
+      if (product[16*e +: 16] == 16'h7FFF || product[16*e +: 16] == 16'h8000)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Largest squared column norm that reaches the normalization, with the projections of the specification
+  function automatic longint model_largest_norm(input logic [207:0] records, input logic [3:0] mask,
+                                                input logic [15:0] loading, input logic [383:0] seed);
+    logic [511:0] product;
+    logic [511:0] basis_word;
+    longint y_re [4];
+    longint y_im [4];
+    longint q_re [4];
+    longint q_im [4];
+    longint c_re;
+    longint c_im;
+    longint next_re;
+    longint next_im;
+    longint norm;
+    longint largest;
+    product = mac(covariance(records, mask, loading), seed);
+    basis_word = {128'b0, orthonormalize(product)};
+    largest = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        y_re[k] = field(product, 32*(4*j + k), 16);
+        y_im[k] = field(product, 32*(4*j + k) + 16, 16);
+      end
+      for (int i = 0; i < j; i++) begin
+        c_re = 0;
+        c_im = 0;
+        for (int k = 0; k < 4; k++) begin
+          q_re[k] = field(basis_word, 24*(4*i + k), 12);
+          q_im[k] = field(basis_word, 24*(4*i + k) + 12, 12);
+          c_re += q_re[k] * y_re[k] + q_im[k] * y_im[k];
+          c_im += q_re[k] * y_im[k] - q_im[k] * y_re[k];
+        end
+        c_re = r16_11(c_re);
+        c_im = r16_11(c_im);
+        for (int k = 0; k < 4; k++) begin
+          next_re = r16_11((y_re[k] <<< 11) - (q_re[k] * c_re - q_im[k] * c_im));
+          next_im = r16_11((y_im[k] <<< 11) - (q_re[k] * c_im + q_im[k] * c_re));
+          y_re[k] = next_re;
+          y_im[k] = next_im;
+        end
+      end
+      norm = 0;
+      for (int k = 0; k < 4; k++)
+        norm += y_re[k] * y_re[k] + y_im[k] * y_im[k];
+      if (norm > largest)
+        largest = norm;
+    end
+    return largest;
+  endfunction
+
+  // Largest departure of a basis from orthonormal, in units of 2^-22, with 2048 standing for 1.0
+  function automatic longint orthonormality_error(input logic [383:0] word);
+    logic [511:0] padded;
+    longint g_re;
+    longint g_im;
+    longint a_re;
+    longint a_im;
+    longint b_re;
+    longint b_im;
+    longint worst;
+    padded = {128'b0, word};
+    worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i; j < 4; j++) begin
+        g_re = (i == j) ? -(longint'(1) <<< 22) : 0;
+        g_im = 0;
+        for (int k = 0; k < 4; k++) begin
+          a_re = field(padded, 24*(4*i + k), 12);
+          a_im = field(padded, 24*(4*i + k) + 12, 12);
+          b_re = field(padded, 24*(4*j + k), 12);
+          b_im = field(padded, 24*(4*j + k) + 12, 12);
+          g_re += a_re * b_re + a_im * b_im;
+          g_im += a_re * b_im - a_im * b_re;
+        end
+        if (g_re < 0)
+          g_re = -g_re;
+        if (g_im < 0)
+          g_im = -g_im;
+        if (g_re > worst)
+          worst = g_re;
+        if (g_im > worst)
+          worst = g_im;
+      end
+    end
+    return worst;
+  endfunction
+
   function automatic void sounding_ends(input int s);
     snd_ended[s] = 1'b1;
     event_set(EV_DONE);
+  endfunction
+
+  // Inputs of a tone group: the norm that no run may reach, and whether the orthonormality bound applies
+  function automatic void check_inputs(input int s, input int group, input logic [383:0] seed);
+    logic [207:0] records;
+    longint norm;
+    records = '0;
+    for (int u = 0; u < 4; u++)
+      if (snd_mask[s][u])
+        records[52*u +: 52] = snd_records[s][group][u];
+    norm = model_largest_norm(records, snd_mask[s], snd_loading[s], seed);
+    if (norm > largest_norm)
+      largest_norm = norm;
+    if (norm >= NORM_CEILING)
+      fail($sformatf("sounding %0d tone group %0d: a squared column norm of %0d reaches 2^32", s, group, norm));
+    partial_bounded = snd_loading[s] >= BOUND_LOADING_LOW && snd_loading[s] <= BOUND_LOADING_HIGH &&
+                      basis_bounded[group] && !basis_ambiguous[group] &&
+                      !model_saturates(records, snd_mask[s], snd_loading[s], seed);
   endfunction
 
   // Beat 0 of a tone group: find it among the expected ones
@@ -499,6 +697,7 @@ module pcu_tb;
     if ((snd_delivered[head.sounding][group] & snd_mask[head.sounding]) != snd_mask[head.sounding])
       fail($sformatf("tone group %0d of sounding %0d sent before all its records arrived", group, head.sounding));
     partial_data = expected_basis(head.sounding, group, basis[group]);
+    check_inputs(head.sounding, group, basis[group]);
     partial_has_alternative = basis_ambiguous[group];
     if (partial_has_alternative)
       partial_alternative = expected_basis(head.sounding, group, basis_alternative[group]);
@@ -507,6 +706,17 @@ module pcu_tb;
       snd_first_beat_cycle[head.sounding] = core_cycle;
     if (group == 255)
       snd_final_beat0_cycle[head.sounding] = core_cycle;
+  endfunction
+
+  function automatic void check_orthonormality(input logic [383:0] word, input int group);
+    longint error;
+    error = orthonormality_error(word);
+    bounded_count++;
+    if (error > worst_orthonormality)
+      worst_orthonormality = error;
+    if (error > ORTHONORMALITY_LSB * 2048)
+      fail($sformatf("tone group %0d: basis %0.2f LSB from orthonormal, bound %0d", group, real'(error) / 2048.0,
+                     ORTHONORMALITY_LSB));
   endfunction
 
   function automatic void take_beat(input logic [127:0] data, input logic [9:0] user, input logic last);
@@ -535,6 +745,17 @@ module pcu_tb;
     end
     if (last !== (beat == 2))
       fail($sformatf("res_tlast is %b on beat %0d of tone group %0d", last, beat, group));
+    if (timed_active && partial_sounding == timed_sounding && group == timed_group) begin
+      if (lone_latency(lanes) == 0)
+        fail($sformatf("bench: no latency stated for a lone tone group at LANES = %0d", lanes));
+      else if (core_cycle != timed_ready_cycle + lone_latency(lanes) + longint'(beat))
+        fail($sformatf("lone tone group %0d beat %0d taken %0d cycles after its last record, expected %0d", group,
+                       beat, core_cycle - timed_ready_cycle, lone_latency(lanes) + longint'(beat)));
+      if (beat == 2) begin
+        timed_active = 1'b0;
+        timed_count++;
+      end
+    end
     wanted = partial_data[128*beat +: 128];
     other = partial_alternative[128*beat +: 128];
     if (data !== wanted) begin
@@ -550,8 +771,12 @@ module pcu_tb;
     else if (partial_has_alternative && data !== other) begin
       partial_has_alternative = 1'b0;
     end
+    partial_seen[128*beat +: 128] = data;
     partial_beat++;
+    if (beat == 2 && partial_bounded)
+      check_orthonormality(partial_seen, group);
     if (beat == 2) begin
+      basis_bounded[group] = partial_bounded;
       partial_active = 1'b0;
       basis[group] = partial_data;
       basis_ambiguous[group] = 1'b0;
@@ -565,6 +790,8 @@ module pcu_tb;
 
   // Core domain monitor
   always @(posedge core_sample) begin
+    if (timed_active && (res_tready !== 1'b1 || command_in_flight || core_resetting() || ctrl_resetting()))
+      timed_active = 1'b0;
     if (checks_on) begin
 
       // forwarded stream, one register from pin to pin
@@ -668,12 +895,19 @@ module pcu_tb;
           fail("irq high during a control reset");
         writes_outstanding = 0;
         reads_outstanding = 0;
+        address_pending = 1'b0;
+        data_pending = 1'b0;
       end
       else if (!ctrl_resetting()) begin
 
         // write and read channels
-        if (csr_awvalid === 1'b1 && csr_wvalid === 1'b1 && csr_awready !== csr_wready)
+        if (!address_pending && !data_pending && csr_awvalid === 1'b1 && csr_wvalid === 1'b1 &&
+            csr_awready !== csr_wready)
           fail("csr_awready and csr_wready differ");
+        if (address_pending && csr_awready !== 1'b0)
+          fail("csr_awready high while a write address is held");
+        if (data_pending && csr_wready !== 1'b0)
+          fail("csr_wready high while write data are held");
         if (csr_previous_bvalid === 1'b1 && csr_previous_bready !== 1'b1 &&
             (csr_bvalid !== 1'b1 || csr_bresp !== csr_previous_bresp))
           fail("write response withdrawn or changed before it was taken");
@@ -686,8 +920,15 @@ module pcu_tb;
           fail("read response with no read outstanding");
         if (csr_arready === 1'b1 && csr_arvalid === 1'b1 && csr_rvalid === 1'b1 && csr_rready !== 1'b1)
           fail("read taken while a read response waits");
-        if (csr_awvalid === 1'b1 && csr_wvalid === 1'b1 && csr_awready === 1'b1 && csr_wready === 1'b1)
+        if (csr_awvalid === 1'b1 && csr_awready === 1'b1)
+          address_pending = 1'b1;
+        if (csr_wvalid === 1'b1 && csr_wready === 1'b1)
+          data_pending = 1'b1;
+        if (address_pending && data_pending) begin
           writes_outstanding++;
+          address_pending = 1'b0;
+          data_pending = 1'b0;
+        end
         if (csr_arvalid === 1'b1 && csr_arready === 1'b1)
           reads_outstanding++;
         if (csr_bvalid === 1'b1 && csr_bready === 1'b1)
@@ -939,6 +1180,8 @@ module pcu_tb;
     int s;
     case (code)
       CMD_ARM: begin
+        if (write_taken_cycle < init_taken_cycle + INIT_CYCLES)
+          fail("arm accepted while a basis initialization runs");
         s = sounding_count;
         if (s >= MAX_SOUNDINGS) begin
           fail("bench: too many soundings");
@@ -997,10 +1240,15 @@ module pcu_tb;
         end
       end
       CMD_INIT: begin
+        for (int t = 0; t < sounding_count; t++)
+          if (!snd_ended[t])
+            fail($sformatf("basis initialization accepted while sounding %0d is alive", t));
+        init_taken_cycle = write_taken_cycle;
         event_unknown(EV_INIT_DONE);
         for (int g = 0; g < 256; g++) begin
           basis[g] = identity_basis();
           basis_ambiguous[g] = 1'b0;
+          basis_bounded[g] = 1'b1;
         end
       end
       default: ;
@@ -1279,6 +1527,7 @@ module pcu_tb;
     checks_on = 1'b1;
     note($sformatf("test %s, core period %.5f ns", test, period_ns));
     read_register(ADDR_CAP, data);
+    lanes = int'(data[3:0]);
     note($sformatf("CAP %h: %0d lanes, %0d orthonormalizer contexts", data, data[3:0], data[7:4]));
   endtask
 
@@ -1337,8 +1586,8 @@ module pcu_tb;
     #(period_ns / 8.0);
     rst_ctrl_n = 1'b0;
     ctrl_assert_cycle = ctrl_cycle + 1;
-    reg_config = 32'h0000_FFF0;
-    reg_loading = 16'h0004;
+    reg_config = CONFIG_RESET;
+    reg_loading = LOADING_RESET;
     reg_irq_enable = 4'h0;
     event_change_ctrl = ctrl_cycle + 64;
   endtask
@@ -1374,7 +1623,10 @@ module pcu_tb;
     end
     if (partial_active)
       fail($sformatf("tone group %0d left after beat %0d", partial_tone_group, partial_beat));
-    note($sformatf("%0d beats taken, %0d soundings", beats_accepted, sounding_count));
+    note($sformatf("%0d beats taken, %0d soundings, %0d lone tone groups timed", beats_accepted, sounding_count,
+                   timed_count));
+    note($sformatf("%0d bases held to the orthonormality bound, worst %0.2f LSB; largest squared column norm %0d",
+                   bounded_count, real'(worst_orthonormality) / 2048.0, largest_norm));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1426,6 +1678,8 @@ module pcu_tb;
     wait_done(a, 20000, "first sounding");
     wait_done(b, 20000, "second sounding");
     filler_on = 1'b0;
+    if (bounded_count != 256 + snd_last[b] + 1)
+      fail($sformatf("bench: %0d of %0d bases held to the orthonormality bound", bounded_count, 257 + snd_last[b]));
 
     // figures
     read_register(ADDR_CAP, cap);
@@ -1559,6 +1813,7 @@ module pcu_tb;
     logic [1:0] response;
     logic [31:0] data;
     int a;
+    int bounded;
     longint released;
     watchdog_cycles = 60000;
     initialize_basis();
@@ -1580,10 +1835,10 @@ module pcu_tb;
     release_ctrl_reset();
     released = ctrl_cycle;
     csr_read(ADDR_CONFIG, data, response);
-    if (response != OKAY || data !== 32'h0000_FFF0)
+    if (response != OKAY || data !== CONFIG_RESET)
       fail($sformatf("first read after the control reset: CONFIG %h answered %b", data, response));
     note($sformatf("control reset released, first read answered after %0d control cycles", ctrl_cycle - released));
-    expect_register(ADDR_LOADING, 32'hFFFF_FFFF, 32'h0000_0004, "LOADING after the control reset");
+    expect_register(ADDR_LOADING, 32'hFFFF_FFFF, {16'b0, LOADING_RESET}, "LOADING after the control reset");
     expect_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_0000, "IRQ_ENABLE after the control reset");
     check_status(1, 1, -1, "after the control reset");
 
@@ -1591,6 +1846,19 @@ module pcu_tb;
     wait_done(a, 20000, "sounding across the control reset");
     check_counters("after the control reset");
     check_events("after the control reset");
+
+    // a sounding at the reset loading, with two users, held to the orthonormality bound
+    write_register(ADDR_CONFIG, {16'b0, 8'd63, 4'h5, 2'b0, 2'd2});
+    arm(EXPECT_OKAY);
+    a = current_sounding;
+    if (snd_loading[a] != LOADING_RESET)
+      fail($sformatf("bench: sounding armed at loading %h, not at the reset value", snd_loading[a]));
+    bounded = bounded_count;
+    push_tone_groups(a, 0, 63, 1'b0, 1'b1, 10);
+    wait_done(a, 8000, "sounding at the reset loading");
+    if (bounded_count - bounded != 64)
+      fail($sformatf("bench: %0d of 64 bases at the reset loading held to the bound", bounded_count - bounded));
+    check_counters("after the sounding at the reset loading");
 
     // one more control reset with an odd command count and initialization last
     command(CMD_INIT, EXPECT_OKAY, response);
@@ -1652,6 +1920,7 @@ module pcu_tb;
 
   task automatic run_dr2();
     int s;
+    int timed;
     watchdog_cycles = 40000;
     initialize_basis();
     write_register(ADDR_IRQ_ENABLE, 32'h0000_000F);
@@ -1719,6 +1988,20 @@ module pcu_tb;
     end
     wait_done(s, 4000, "users 2 and 3 late");
     check_counters("after the aliasing case");
+
+    // each tone group's records only once the one before has left, so every beat has its stated latency
+    configure(2'd0, 4'hF, 7, 16'h0100);
+    arm(EXPECT_OKAY);
+    s = current_sounding;
+    timed = timed_count;
+    for (int g = 0; g <= 7; g++) begin
+      push_tone_group(s, g, 1'b0, 1'b1, 20);
+      wait_sent(s, g + 1, 2000, "lone tone group");
+    end
+    wait_core(16);
+    if (timed_count - timed != 8)
+      fail($sformatf("bench: %0d of 8 lone tone groups timed", timed_count - timed));
+    check_counters("after the lone tone groups");
   endtask
 
   // DR3: long back-pressure while the next sounding arrives, then an abort
@@ -1944,6 +2227,25 @@ module pcu_tb;
     check_counters("after the fixed cases");
   endtask
 
+  // A sounding over basis memories that were never initialized. The memories are taken to power up with every
+  // byte equal to +basis_preload, which their simulation model must then do too. No sign-off run does this.
+  task automatic run_uninitialized();
+    logic [7:0] preload;
+    int s;
+    watchdog_cycles = 20000;
+    if (!$value$plusargs("basis_preload=%h", preload)) begin
+      fail("bench: this test needs +basis_preload");
+      return;
+    end
+    for (int g = 0; g < 256; g++)
+      basis[g] = {48{preload}};
+    configure(2'd0, 4'hF, 3, 16'h8000);
+    arm(EXPECT_OKAY);
+    s = current_sounding;
+    push_tone_groups(s, 0, 3, 1'b0, 1'b0, 0);
+    wait_done(s, 3000, "sounding over uninitialized memories");
+  endtask
+
   // Registers, commands, records outside the window, events and interrupt
 
   task automatic expect_slverr_write(input logic [11:0] address, input string what);
@@ -1961,6 +2263,65 @@ module pcu_tb;
       fail($sformatf("read of %s answered %b with %h, expected SLVERR and 0", what, response, data));
   endtask
 
+  // A write whose address and data arrive in different control cycles, the other half after a gap
+  task automatic split_write(input logic [11:0] address, input logic [31:0] data, input bit address_first,
+                             input int gap, output logic [1:0] response);
+    longint taken;
+    int waited;
+    if (address_first) begin
+      csr_awaddr <= address;
+      csr_awvalid <= 1'b1;
+    end
+    else begin
+      csr_wdata <= data;
+      csr_wstrb <= 4'hF;
+      csr_wvalid <= 1'b1;
+    end
+    @(posedge ctrl_sample);
+    while (!(address_first ? csr_awready === 1'b1 : csr_wready === 1'b1))
+      @(posedge ctrl_sample);
+    next_ctrl_cycle();
+    csr_awvalid <= 1'b0;
+    csr_wvalid <= 1'b0;
+    repeat (gap) begin
+      @(posedge ctrl_sample);
+      if ((address_first ? csr_wready : csr_awready) !== 1'b1 || csr_bvalid !== 1'b0)
+        fail($sformatf("write to %h with one half held: readies %b%b, bvalid %b", address, csr_awready,
+                       csr_wready, csr_bvalid));
+      next_ctrl_cycle();
+    end
+    if (address_first) begin
+      csr_wdata <= data;
+      csr_wstrb <= 4'hF;
+      csr_wvalid <= 1'b1;
+    end
+    else begin
+      csr_awaddr <= address;
+      csr_awvalid <= 1'b1;
+    end
+    @(posedge ctrl_sample);
+    while (!(address_first ? csr_wready === 1'b1 : csr_awready === 1'b1))
+      @(posedge ctrl_sample);
+    taken = ctrl_cycle;
+    write_taken_cycle = core_cycle;
+    next_ctrl_cycle();
+    csr_awvalid <= 1'b0;
+    csr_wvalid <= 1'b0;
+    waited = 0;
+    @(posedge ctrl_sample);
+    while (csr_bvalid !== 1'b1 && waited < 64) begin
+      @(posedge ctrl_sample);
+      waited++;
+    end
+    if (waited >= 64)
+      fail($sformatf("no write response from %h after a split write", address));
+    else if (ctrl_cycle - taken != ((address == ADDR_COMMAND || address == ADDR_EVENT) ? 2 : 1))
+      fail($sformatf("write response from %h after %0d control cycles from the second half", address,
+                     ctrl_cycle - taken));
+    response = csr_bresp;
+    next_ctrl_cycle();
+  endtask
+
   task automatic run_regs();
     logic [1:0] response;
     logic [31:0] data;
@@ -1974,11 +2335,11 @@ module pcu_tb;
     // reset values
     read_register(ADDR_CAP, data);
     lanes = int'(data[3:0]);
-    contexts = (80 * lanes + 191) / 192;
+    contexts = orthonormalizer_contexts(lanes);
     if (data[31:16] !== 16'h5043 || lanes < 3 || lanes > 6 || int'(data[7:4]) != contexts || data[15:8] !== 8'h00)
       fail($sformatf("CAP reads %h", data));
-    expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, 32'h0000_FFF0, "CONFIG reset value");
-    expect_register(ADDR_LOADING, 32'hFFFF_FFFF, 32'h0000_0004, "LOADING reset value");
+    expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "CONFIG reset value");
+    expect_register(ADDR_LOADING, 32'hFFFF_FFFF, {16'b0, LOADING_RESET}, "LOADING reset value");
     expect_register(ADDR_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND reads");
     expect_register(ADDR_STATUS, 32'h0000_001F, 32'h0, "STATUS reset value");
     expect_register(ADDR_EVENT, 32'hFFFF_FFFF, 32'h0, "EVENT reset value");
@@ -2093,6 +2454,24 @@ module pcu_tb;
     update_register(ADDR_LOADING, 32'h0000_2468, 4'hF);
     expect_register(ADDR_LOADING, 32'hFFFF_FFFF, 32'h0000_2468, "LOADING after read and write at once");
 
+    // address and data in different cycles, each way round, and a refused command
+    split_write(ADDR_LOADING, 32'h0000_0A5A, 1'b1, 3, response);
+    if (response != OKAY)
+      fail($sformatf("LOADING write with the address first answered %b", response));
+    update_register(ADDR_LOADING, 32'h0000_0A5A, 4'hF);
+    expect_register(ADDR_LOADING, 32'hFFFF_FFFF, 32'h0000_0A5A, "LOADING written with the address first");
+    split_write(ADDR_CONFIG, 32'h0000_3C71, 1'b0, 2, response);
+    if (response != OKAY)
+      fail($sformatf("CONFIG write with the data first answered %b", response));
+    update_register(ADDR_CONFIG, 32'h0000_3C71, 4'hF);
+    expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, reg_config, "CONFIG written with the data first");
+    split_write(ADDR_COMMAND, 32'h0000_0007, 1'b0, 1, response);
+    if (response != SLVERR)
+      fail($sformatf("command 7 with the data first answered %b", response));
+    split_write(12'h01C, 32'h0000_0001, 1'b1, 1, response);
+    if (response != SLVERR)
+      fail($sformatf("write to an unmapped address with the address first answered %b", response));
+
     // command codes and refusals
     for (int code = 0; code < 8; code++) begin
       if (code >= 1 && code <= 4)
@@ -2187,8 +2566,8 @@ module pcu_tb;
     core_release_cycle = -100;
     ctrl_assert_cycle = -100;
     ctrl_release_cycle = -100;
-    reg_config = 32'h0000_FFF0;
-    reg_loading = 16'h0004;
+    reg_config = CONFIG_RESET;
+    reg_loading = LOADING_RESET;
     reg_irq_enable = 4'h0;
     event_known = 4'hF;
     event_value = 4'h0;
@@ -2208,7 +2587,20 @@ module pcu_tb;
       basis[g] = '0;
       basis_alternative[g] = '0;
       basis_ambiguous[g] = 1'b0;
+      basis_bounded[g] = 1'b0;
     end
+    partial_bounded = 1'b0;
+    partial_seen = '0;
+    bounded_count = 0;
+    worst_orthonormality = 0;
+    largest_norm = 0;
+    init_taken_cycle = -1000000;
+    lanes = 0;
+    timed_active = 1'b0;
+    timed_sounding = 0;
+    timed_group = 0;
+    timed_ready_cycle = 0;
+    timed_count = 0;
     partial_active = 1'b0;
     partial_sounding = 0;
     partial_tone_group = 0;
@@ -2231,6 +2623,8 @@ module pcu_tb;
     res_previous_last = 1'b0;
     writes_outstanding = 0;
     reads_outstanding = 0;
+    address_pending = 1'b0;
+    data_pending = 1'b0;
     csr_previous_bvalid = 1'b0;
     csr_previous_bready = 1'b0;
     csr_previous_bresp = 2'b0;
@@ -2289,6 +2683,7 @@ module pcu_tb;
       "dr7": run_dr7();
       "dr13": run_dr13();
       "regs": run_regs();
+      "uninitialized": run_uninitialized();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
