@@ -49,7 +49,7 @@ define write_stamp
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call write_stamp, cat $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/*.sdc; \
+	$(call write_stamp, cat $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/*.sdc flow/synth_memories.tcl; \
 	  $(synth_config); echo '$(DONT_USE)'; yosys -V)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE

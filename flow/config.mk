@@ -35,6 +35,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Register arrays are mapped to flops as they are read (flow/synth_memories.tcl).
+export SYNTH_CANONICALIZE_TCL = flow/synth_memories.tcl
 # ABC's area script maps for delay here. It met the core period at placement
 # where the speed script missed by 146 ps, for 14% more cells.
 export ABC_AREA = 1
