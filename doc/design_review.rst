@@ -63,8 +63,11 @@ run that covers it. Runs are named as the testbench names them
        per 40 cycles against 32.
      - medium
      - The product stream runs on across tone-group boundaries, and the
-       orthonormalizer has ceil(80 / P) contexts, each with its own Y buffer.
-       The covariance multiply form and its multiplier count are stated.
+       orthonormalizer has as many contexts as one tone group's stay in it
+       takes slots of P cycles (2, 3, 3 and 4 at LANES 3 to 6), each with its
+       own Y buffer. At LANES = 6 the Givens window is 7 cycles and the
+       covariance unit has six multipliers. The covariance multiply form and
+       its multiplier count are stated.
      - ``workload``: segment_cycles times lanes at most 49,152.
    * - DR6
      - With P = 48 every tone-group pulse has the same clock parity, so a
@@ -196,8 +199,8 @@ Status
 
 Every testbench run named above passed in ``signoff run --only
 lock,design,bench`` on commit a113bc2, so DR1 to DR4, DR6 to DR8, DR13, R1
-to R4 and R6 are covered. DR5 is covered for LANES = 3 only, the setting the
-block uses. DR9 and DR12 are met in the floorplan check on the routed block.
+to R4 and R6 are covered. DR5 is covered at LANES = 3 by the workload and
+at LANES 4, 5 and 6 by check-lanes-range (49,148, 49,145 and 49,152). DR9 and DR12 are met in the floorplan check on the routed block.
 DR10 is met at TT and FF and missed by 0.3 ps at SS on one crossing in the
 first full pass (runs/first_pass.rst). DR14 is met: the static drop with the
 feed points at the assumed M8 crossings is within 2% per rail. DR15 is met

@@ -374,10 +374,18 @@ G_ij = sum over k of conj(q_ik) * q_jk for every pair of columns i <= j. The
 real and imaginary parts of G_ij must differ from 2^22 (real part, i = j)
 or from 0 (otherwise) by at most 16 x 2^11, that is, by 16 LSB of the
 element format. The bound holds for every basis written back by a sounding
-whose loading lies between 0x0200 and 0x1000, with any user mask. This
-covers every basis of the testbench's sustained
+whose loading lies between 0x0200 and 0x1000, with any user mask, provided
+the basis it starts from met the bound too (the identity written by a basis
+initialization does). This covers every basis of the testbench's sustained
 workload and of a sounding at the reset loading. It is not claimed for
-soundings whose covariance or Y saturates.
+soundings whose covariance or Y saturates, nor after a sounding outside the
+loading range, which can leave columns with errors of up to 2047 LSB that
+later soundings carry on.
+
+The basis memories hold no defined value after power-up, so you must run a
+basis initialization before the first sounding. A sounding over a basis that
+was never initialized can meet squared column norms of 2^32 and more, which
+the reciprocal square root does not cover.
 
 The loading sets the error. The model, run from the identity basis over up
 to twelve soundings in a row of 256 tone groups with random records, for the
