@@ -166,4 +166,5 @@ function:
 	signoff run signoff/pcu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
 # Continuous integration
-ci: check-tables function check-reset-x check-reset-x-fault ci-flow check-floorplan-fault
+ci: check-tables function check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
+  check-survivors ci-flow check-floorplan-fault
