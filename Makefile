@@ -61,7 +61,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	  $(call config_section,placement,clock tree))
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call write_stamp, cat $< flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl; \
+	$(call write_stamp, cat $< flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_ctrl_trim.tcl; \
 	  $(call config_section,clock tree,global route))
 
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
@@ -72,7 +72,8 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	$(call write_stamp, cat $<; $(call config_section,detailed route,engineering change))
 
 $(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call write_stamp, cat $< flow/eco_extract.tcl flow/eco.tcl; $(call config_section,engineering change,finish))
+	$(call write_stamp, cat $< flow/eco_extract.tcl flow/eco.tcl flow/clock_ctrl_trim.tcl; \
+	  $(call config_section,engineering change,finish))
 
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	$(call write_stamp, cat $<; $(finish_section))

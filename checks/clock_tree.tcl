@@ -40,8 +40,13 @@ if {$::env(CLOCK_TREE_SPEF) ne ""} {
   foreach message [lrange $messages 0 4] { puts "  $message" }
   if {[llength $messages]} { error "[llength $messages] SPEF lines not applied" }
 } else {
-  puts "Estimating parasitics from placement"
+  puts "Estimating parasitics from placement, clock wires on M5"
   source $::env(SET_RC_TCL)
+
+  # Estimate clock wires as the tree stage does
+  # Clock nets are routed on M5 to M7, and the platform's clock wire figure
+  # (51 ohm/um) is nearly three times M5's.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

@@ -2,117 +2,252 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/clock_ctrl_trim.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find the leaves of one clock's free tree with their output arrivals
-# The tree is walked from the root through buffers and inverters only, so
-# branches behind a clock gate are left out. A leaf is a buffered net that
-# drives no further buffer.
-proc clock_leaves {root} {
-  set leaves {}
+# Place a buffer beside each memory clock pin
+# The buffer goes against the macro on the side of its pin face, and the
+# legalizer then moves it to the nearest row outside the halo.
+set memory_master [[ord::get_db] findMaster $::env(CLOCK_MEMORY_CELL)]
+if {$memory_master eq "NULL"} {
+  utl::error FLW 918 "No master $::env(CLOCK_MEMORY_CELL) for the memory clock buffers."
+}
+set memory_buffers {}
+set index 0
+foreach entry $::memory_clock_pins {
+  lassign $entry pin root
+  set memory [$pin getInst]
+  set box [$memory getBBox]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - [$memory_master getWidth]}]
+  } else {
+    set x [$box xMax]
+  }
+  set buffer [odb::dbInst_create $block $memory_master clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x [expr {$pin_y - [$memory_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend memory_buffers [list $buffer $root [$memory getName]/[[$pin getMTerm] getName]]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Find the nets of one clock's free tree
+# The tree is walked from the root through buffers only, so branches behind
+# a clock gate and the new memory buffers are left out. Each net comes with
+# its driver's output arrival and the points of its pins.
+proc free_tree_nets {root} {
+  set found {}
   set queue [list [[ord::get_db_block] findNet $root]]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set fanout 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || [string match clkbuf_memory_* [$inst getName]]
+          || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-          incr fanout
-        }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
       }
+      lappend queue $next
+      set points {}
+      foreach pin [$next getITerms] {
+        lassign [$pin getAvgXY] ok x y
+        lappend points $x $y
+      }
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      lappend found [list $next $arrival $points]
     }
-    if {$fanout > 0 || [$net getName] eq $root} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set arrival [get_property $pin arrival_max_rise]
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net $x $y $arrival]
   }
-  return $leaves
+  return $found
 }
 
-# Join each memory clock pin to a nearby leaf
-# Among the leaves within reach, take the one whose arrival is nearest the
-# median leaf arrival, so the memory is clocked with the flops around it.
-foreach entry $::memory_clock_pins {
-  lassign $entry pin root
-  set leaves [clock_leaves $root]
-  if {[llength $leaves] == 0} {
-    utl::error FLW 912 "No leaf of $root found for [[$pin getInst] getName]."
+# Register statistics of the core clock, late arrivals in ps
+set register_arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    lappend register_arrivals $arrival
   }
-  set arrivals [lsort -real [lmap leaf $leaves { lindex $leaf 3 }]]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set chosen ""
-  foreach reach {30 60 120 400} {
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [clock_mean_arrival clk_core]
+utl::info FLW 916 [format "clk_core registers from %.1f to %.1f ps, mean %.1f ps" \
+  [lindex $register_arrivals 0] [lindex $register_arrivals end] $target]
+
+# Choose the feed of each memory buffer
+# A feed is any net of the free tree. A tap buffer at the feed's pin nearest
+# the memory drives the wire to the memory buffer, so the feed itself sees
+# one more input and no long wire. The memory pin is predicted to arrive at
+# the feed's arrival, plus the wire's Elmore delay on M5 and an overhead for
+# both buffers that is measured after each round and corrected. The feed
+# nearest the register mean wins, where 20 um of wire counts as 1 ps, and
+# the best feed measured in any round is kept.
+set tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set quadratic 0.0016
+foreach entry $memory_buffers {
+  lassign $entry buffer root memory_pin
+  set name [$buffer getName]
+  set overhead($name) 60.0
+  set choice($name) ""
+  set best_error($name) ""
+  regsub {^clkbuf_memory_} $name {} index
+  set tap($name) [odb::dbInst_create $block $tap_master clkbuf_memory_tap_$index]
+  set net [odb::dbNet_create $block clknet_memory_tap_$index]
+  $net setSigType CLOCK
+  [$tap($name) findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  $tap($name) setPlacementStatus PLACED
+  lassign [[$buffer findITerm A] getAvgXY] ok buffer_x buffer_y
+  set feeds($name) {}
+  foreach feed [free_tree_nets $root] {
+    lassign $feed net arrival points
+    set distance 1e9
+    foreach {x y} $points {
+      set length [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+      if {$length < $distance} {
+        set distance $length
+        set point [list $x $y]
+      }
+    }
+    lappend feeds($name) [list $net $arrival $distance $point]
+  }
+  if {[llength $feeds($name)] == 0} {
+    utl::error FLW 912 "No buffered net of $root found to feed $memory_pin."
+  }
+}
+
+# Connect one tap buffer to a feed
+proc connect_feed {buffer feed} {
+  lassign $feed net arrival distance point
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $buffer setLocation {*}$point
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+  set changed 0
+  foreach entry $memory_buffers {
+    lassign $entry buffer root memory_pin
+    set name [$buffer getName]
     set best ""
-    foreach leaf $leaves {
-      lassign $leaf net x y arrival
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      if {$distance > $reach} {
-        continue
-      }
-      set error [expr {abs($arrival - $median)}]
-      if {$best eq "" || $error < $best} {
-        set best $error
-        set chosen $leaf
+    foreach feed $feeds($name) {
+      lassign $feed net arrival distance
+      set predicted [expr {$arrival + $quadratic * $distance * $distance + $overhead($name)}]
+      set cost [expr {abs($predicted - $target) + 0.05 * $distance}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set chosen $feed
       }
     }
-    if {$chosen ne ""} {
-      break
+    if {[lindex $chosen 0] ne [lindex $choice($name) 0]} {
+      connect_feed $tap($name) $chosen
+      set choice($name) $chosen
+      incr changed
     }
   }
-  lassign $chosen net x y arrival
-  $pin connect $net
-  utl::info FLW 913 [format "%s clk joined to %s, %.1f um away, leaf arrival %.1f ps against median %.1f ps" \
-    [[$pin getInst] getName] [$net getName] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] \
-    $arrival $median]
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+
+  # Measure each memory pin and correct its overhead
+  foreach entry $memory_buffers {
+    lassign $entry buffer root memory_pin
+    set name [$buffer getName]
+    lassign $choice($name) net arrival distance
+    set arrival_now [get_property [get_pins $memory_pin] arrival_max_rise]
+    set overhead($name) [expr {$arrival_now - $arrival - $quadratic * $distance * $distance}]
+    set error [expr {abs($arrival_now - $target) + 0.05 * $distance}]
+    if {$best_error($name) eq "" || $error < $best_error($name)} {
+      set best_error($name) $error
+      set best_feed($name) $choice($name)
+    }
+    utl::info FLW 913 [format "Round %d: %s fed from %s (%.1f ps, %.1f um away), at %.1f ps against %.1f ps" \
+      $round $memory_pin [$net getName] $arrival $distance $arrival_now $target]
+  }
 }
 
-# Mean arrival of a clock at its registers, in ps
-proc mean_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
-      continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
+# Return to the best feeds and legalize the new buffers
+foreach entry $memory_buffers {
+  set name [[lindex $entry 0] getName]
+  if {[lindex $best_feed($name) 0] ne [lindex $choice($name) 0]} {
+    connect_feed $tap($name) $best_feed($name)
   }
-  return [expr {$total / $count}]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Size each memory buffer by threshold
+# The buffers start in the middle threshold, so the faster and the slower
+# one each move a pin a few ps either way without touching the wiring.
+set flavors {}
+foreach vt {SL L R} {
+  set master [[ord::get_db] findMaster [regsub {_(SL|L|R)$} [$memory_master getName] _$vt]]
+  if {$master eq "NULL"} {
+    continue
+  }
+  lappend flavors $master
+  foreach entry $memory_buffers {
+    [lindex $entry 0] swapMaster $master
+  }
+  estimate_parasitics -placement
+  foreach entry $memory_buffers {
+    set flavor_arrival([lindex $entry 0],$master) [get_property [get_pins [lindex $entry 2]] arrival_max_rise]
+  }
+}
+foreach entry $memory_buffers {
+  lassign $entry buffer root memory_pin
+  set best ""
+  foreach master $flavors {
+    set error [expr {abs($flavor_arrival($buffer,$master) - $target)}]
+    if {$best eq "" || $error < $best} {
+      set best $error
+      set chosen $master
+    }
+  }
+  $buffer swapMaster $chosen
+}
+estimate_parasitics -placement
+foreach entry $memory_buffers {
+  lassign $entry buffer root memory_pin
+  utl::info FLW 919 [format "%s from %s through %s, at %.1f ps against %.1f ps" $memory_pin \
+    [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] \
+    [get_property [get_pins $memory_pin] arrival_max_rise] $target]
 }
 
 # Delay the control clock to the core clock
-# The crossings between the two clocks are timed as synchronous paths, so the
-# short control tree (72 registers) gets buffers at its root until its mean
-# arrival is within half a buffer of the core tree's.
-set core_mean [mean_arrival clk_core]
+# The crossings between the two clocks are timed as synchronous paths, so
+# buffers go in at the root of the short control tree until its mean is
+# nearest the core mean, and threshold swaps in that chain close the rest.
+# The placement estimate puts the core tree later against routing than the
+# chain, so the chain aims short of the core mean by CLOCK_CTRL_CORRECTION.
+set correction $::env(CLOCK_CTRL_CORRECTION)
+set goal [expr {[clock_mean_arrival clk_core] - $correction}]
 set ctrl_port [$block findBTerm clk_ctrl]
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set index 0
 while {1} {
-  set ctrl_mean [mean_arrival clk_ctrl]
-  set gap [expr {$core_mean - $ctrl_mean}]
-  utl::info FLW 914 [format "Clock means after %d delay buffers: clk_core %.1f ps, clk_ctrl %.1f ps" $index $core_mean $ctrl_mean]
-  if {$index > 0 && $gap < $step / 2} {
+  set ctrl_mean [clock_mean_arrival clk_ctrl]
+  utl::info FLW 914 [format "After %d delay buffers: clk_ctrl mean %.1f ps against %.1f ps" $index $ctrl_mean $goal]
+  if {$index > 0 && $goal - $ctrl_mean < $step / 2} {
     break
   }
   if {$index >= 40} {
-    utl::error FLW 915 "The control clock is still $gap ps early after $index delay buffers."
+    utl::error FLW 915 "The control clock is still [expr {$goal - $ctrl_mean}] ps early after $index delay buffers."
   }
 
   # Put one buffer between the port and the tree, where the tree starts
@@ -131,11 +266,17 @@ while {1} {
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   if {$index == 0} {
-    set step [expr {[mean_arrival clk_ctrl] - $ctrl_mean}]
+    set step [expr {[clock_mean_arrival clk_ctrl] - $ctrl_mean}]
   }
   incr index
 }
+detailed_placement
+estimate_parasitics -placement
+clock_ctrl_trim $correction {estimate_parasitics -placement}
 global_connect
+if {[info exists ::clock_tree_trial]} {
+  return
+}
 
 # Re-read the constraints on the built tree
 # Port budgets count from the mean register clock arrival, which only the

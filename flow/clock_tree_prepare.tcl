@@ -6,8 +6,8 @@ set_wire_rc -clock -layer M5
 
 # Detach the memory clock pins
 # The tree builder would put the seven memories on a macro tree of their own,
-# clocked well ahead of the flops. They are joined to a register leaf once
-# the tree is built.
+# clocked well ahead of the flops. Each gets a buffer of its own, fed from
+# the register tree, once the tree is built.
 set ::memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -1,12 +1,8 @@
 # Trial clock tree on the placed block
-#
-# Builds one tree with the clock_tree_synthesis arguments in TRIAL_ARGS on
-# 3_place.odb and prints each clock's register arrivals at SS with placement
-# parasitics. Nothing is written. Run through the flow's "run" target.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-set_thread_count 2
+set_thread_count $::env(NUM_CORES)
 source flow/clock_tree_prepare.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -14,8 +10,13 @@ puts "Trial arguments: $::env(TRIAL_ARGS)"
 clock_tree_synthesis {*}$::env(TRIAL_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
 
-# Report register arrivals
+# Finish the tree as the flow does, short of repair
+set ::clock_tree_trial 1
+source flow/clock_tree_finish.tcl
+
+# Report sink arrivals
 foreach clock {clk_ctrl clk_core} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -31,7 +32,13 @@ foreach clock {clk_ctrl clk_core} {
   }
   set earliest [lindex $arrivals 0 0]
   set latest [lindex $arrivals end 0]
-  puts [format "%s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps, latest %s" \
+  puts [format "%s: %d sinks, arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps, latest %s" \
     $clock [llength $arrivals] $earliest $latest [expr {$total / [llength $arrivals]}] \
     [expr {$latest - $earliest}] [lindex $arrivals end 1]]
+}
+
+# Write the trial for the clock tree check, if asked
+if {[info exists ::env(TRIAL_OUTPUT)] && $::env(TRIAL_OUTPUT) ne ""} {
+  write_db $::env(TRIAL_OUTPUT)
+  puts "Wrote $::env(TRIAL_OUTPUT)"
 }

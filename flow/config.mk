@@ -48,6 +48,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 2.16
+# The core height of RTL freeze (85ca683), derived from its area at 53%.
+# The port registers added later take utilization to about 53.8%.
+export FROZEN_CORE_HEIGHT = 252.72
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -60,8 +63,9 @@ export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
 
 # clock tree
-# The memory clock pins are joined after the tree, the control clock is
-# delayed to the core clock and the constraints are re-read before repair
+# Each memory clock pin gets its own buffer, fed from the free register tree
+# at the arrival that brings the pin to the register mean, the control clock
+# is delayed to the core clock and the constraints are re-read before repair
 # (flow/clock_tree_finish.tcl). SLVT BUFx16f in clusters of 20 gave the
 # lowest insertion of eight trial trees (runs/clock_tree.rst).
 export PRE_CTS_TCL = flow/clock_tree_prepare.tcl
@@ -72,8 +76,16 @@ export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# The first pass repaired to 0 ps and lost up to 30 ps on paths into the
+# basis memories from global to detailed routing, most of it to hold buffers
+# of the memory clock skew, which the memory buffers remove. A third of that
+# is asked of the repair here, and the change stage takes the rest.
+export SETUP_SLACK_MARGIN = 10
+export CLOCK_MEMORY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Placement parasitics put the core tree's mean 27 ps later against its
+# routed mean than the control chain's, at SS (runs/clock_tree.rst).
+export CLOCK_CTRL_CORRECTION = 27
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_prepare.tcl

@@ -22,6 +22,18 @@ proc port_net {block name} {
   return $net
 }
 
+# Buffer inside the core beside a port
+proc port_buffer {block bterm master name} {
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Clock port that reaches a clock pin, through gates and buffers
 proc clock_domain {iterm} {
   set net [$iterm getNet]
@@ -69,6 +81,8 @@ if {$count < $chains} { utl::error FLW 912 "Only $count scan flops for $chains c
 set flops [lsort -integer -index 1 $flops]
 set scan_enable [port_net $block scan_en]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set input_master [$db findMaster BUFx2_ASAP7_75t_R]
+set output_master [$db findMaster BUFx4_ASAP7_75t_L]
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
@@ -89,8 +103,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order {*}[lsort -integer -decreasing -index 2 $west] {*}[lsort -integer -index 2 $east]
   }
 
-  # Stitch from scan_in to scan_out
+  # Give scan_in a buffer of its own
+  # The port was unused when the tool buffered ports. The buffer also puts a
+  # fixed delay ahead of the first flop, whose hold counts from the mean
+  # clock arrival and so moves with the tree.
   set previous [port_net $block scan_in\[$chain\]]
+  if {[llength [$previous getBTerms]] > 0} {
+    set buffer [port_buffer $block [lindex [$previous getBTerms] 0] $input_master scan_in_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    set previous [output_net $block $buffer Y]
+  }
+
+  # Stitch from scan_in to scan_out
   set previous_domain ""
   foreach flop $order {
     lassign $flop inst x y domain
@@ -115,21 +139,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Drive scan_out from the last flop in place of its tie cell
+  # The port was tied off when the tool buffered ports, so it gets a buffer
+  # of its own here, and the last flop keeps its functional loads apart.
   set bterm [$block findBTerm scan_out\[$chain\]]
   set old_net [$bterm getNet]
   foreach iterm [$old_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {[string match BUF* [[$driver getMaster] getName]]} {
+  set buffered [string match BUF* [[$driver getMaster] getName]]
+  if {$buffered} {
     set old_net [[$driver findITerm A] getNet]
     [$driver findITerm A] connect $previous
   } else {
-    $bterm connect $previous
+    $bterm disconnect
   }
   if {![llength [$old_net getBTerms]] && [llength [$old_net getITerms]] == 1} {
     set tie [[lindex [$old_net getITerms] 0] getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
     odb::dbNet_destroy $old_net
+  }
+  if {!$buffered} {
+    set pin_net [odb::dbNet_create $block [$bterm getName]]
+    if {$pin_net eq "NULL"} { set pin_net [odb::dbNet_create $block scan_out_pin_$chain] }
+    $bterm connect $pin_net
+    set buffer [port_buffer $block $bterm $output_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $pin_net
   }
   puts "Chain $chain: [llength $order] flops"
 }

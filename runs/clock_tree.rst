@@ -52,3 +52,76 @@ them scan and memory inputs::
 
     worst slack max 6.47
     worst slack min 8.53
+
+Memory clock buffers and control clock balance
+----------------------------------------------
+
+In the first full pass the memory clock pins were joined straight to free
+register leaves. The logic in the basis memories' channels is clocked behind
+gates, so the nearest free leaves were over 100 um away and the routed pins
+arrived at 290 to 352 ps at SS against 246 to 300 ps for the registers. The
+leaf that fed `u_basis_mem1` also drove the register with 62.4 ps of clock
+slew at TT (`u_orth/projection_valid[5]`), 77 um of wire from its buffer.
+The control chain had been sized with placement parasitics and arrived 32 ps
+after the core clock's mean once routed.
+
+Each memory clock pin now has a BUFx4 of its own placed beside it
+(`clkbuf_memory_N`), driven by a BUFx16f (`clkbuf_memory_tap_N`) placed at
+the nearest pin of a free tree net, so no leaf carries a long wire. The feed
+net is chosen by its arrival, corrected after each of up to six rounds with
+the measured pin arrival, so that the pin reaches the register mean, and the
+memory buffer's threshold then takes up the rest. The control chain is built
+to the core mean less 27 ps at placement, which is how much later the
+placement estimate put the core tree than the chain against the routed
+result of the first pass (core 319.8 and control 326.2 ps at placement,
+285.1 and 318.4 ps late-derated when routed). Threshold swaps in the chain
+close the last few ps. The change stage can repeat those swaps on the routed
+parasitics with `clock_ctrl_trim` (flow/clock_ctrl_trim.tcl), which needs no
+new wires. The tree stage's log on the rebuilt floorplan::
+
+    [INFO FLW-0916] clk_core registers from 283.8 to 363.4 ps, mean 322.6 ps
+    [INFO FLW-0919] u_basis_mem1/u_ram/clk from clknet_memory_tap_1 through BUFx4_ASAP7_75t_L, at 313.6 ps against 322.6 ps
+    [INFO FLW-0945] Control clock trimmed with 3 swaps, gap 1.1 ps.
+    [INFO RSZ-0032] Inserted 2978 hold buffers.
+
+The clock tree check timed a tree-stage database with the platform's clock
+wire figure (51 ohm/um), while the tree stage estimates clock wires on M5
+(19 ohm/um) and routes them on M5 to M7. It now uses the M5 figure. With the
+old figure, the trial on the first pass's placement read 403.9 ps of
+insertion and 98.4 ps of skew at SS, for registers that reached 300 ps once
+routed.
+
+The figures below are the check's at SS and FF. The first pass is routed,
+with its extracted parasitics. The new tree was built by `make cts` on the
+current RTL and the rebuilt floorplan (die 183.6 um wide, 4 threads) and is
+timed with the placement estimate.
+
+=========================  ==============  ==============
+figure                     first pass      new tree
+=========================  ==============  ==============
+clk_core insertion, SS     352.2           341.3
+clk_core skew, SS          106.3           78.1
+clk_core insertion, FF     264.6           232.6
+clk_core skew, FF          100.8           55.4
+memory pins, SS            290.1 to 352.2  294.5 to 303.6
+clk_core mean, SS          271.5           300.4
+clk_ctrl mean, SS          303.2           278.0
+clk_ctrl mean, FF          181.7           172.4
+hold buffers, tree stage   2,872           2,978
+setup after repair         +6.5            +4.6
+=========================  ==============  ==============
+
+Times are ps. On the first pass's own placement the same scripts put the
+memory pins at 312.0 to 326.0 ps against a register mean of 319.8 ps. The
+check read that tree at 335.7 ps of insertion and 63.3 ps of skew at SS,
+with the memory pins at 293.7 to 307.0 ps, and hold repair inserted 1,974 buffers for 3,190 end points, against 2,872 for
+3,734 in that pass. The rebuilt netlist has 13,877 clock sinks against
+13,673, so its hold count is not directly comparable.
+
+Skew at SS is 78.1 ps, within the limit but short of the 65 ps aimed for.
+The earliest sink is one register at 263.2 ps, and the next come at
+279.5 ps. At placement the control mean sits 22 ps before the core mean at
+SS and 30 ps before it at FF, since the chain aims short by the routed
+correction. Neither the correction nor the new memory branches has been
+seen routed yet. The register clock slew at TT is measured only at
+sign-off.
