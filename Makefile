@@ -168,4 +168,4 @@ function:
 
 # Continuous integration
 ci: check-tables function check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
-  check-survivors ci-flow check-floorplan-fault
+  check-survivors check-constant-registers check-constant-registers-fault ci-flow check-floorplan-fault

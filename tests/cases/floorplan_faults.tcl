@@ -33,7 +33,13 @@ odb::dbBox_create $bpin $layer {*}$rect
 puts "Moved fb_out_data\[5\] up by 48 nm"
 
 # Cut the third chain after its first flop
-foreach iterm [[[$block findBTerm scan_in\[2\]] getNet] getITerms] {
+set head [[$block findBTerm scan_in\[2\]] getNet]
+foreach iterm [$head getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set head [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+foreach iterm [$head getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
 }
 set next [[$first findITerm QN] getNet]
