@@ -65,7 +65,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	  $(call config_section,clock tree,global route))
 
 $(STAMPS)/grt: $(STAMPS)/cts FORCE
-	$(call write_stamp, cat $< flow/global_route_prepare.tcl; \
+	$(call write_stamp, cat $< flow/global_route_prepare.tcl flow/global_route_finish.tcl; \
 	  $(call config_section,global route,detailed route))
 
 $(STAMPS)/route: $(STAMPS)/grt FORCE

@@ -89,6 +89,11 @@ export CLOCK_CTRL_CORRECTION = 27
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
+# Routed slews came out 18 to 22% above the global-route estimate in the
+# first pass, so design repair here keeps that much below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
@@ -96,9 +101,18 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # engineering change
-# Setup may fall to the margin (ps) while SLVT cells are swapped to LVT.
+# Setup may fall to the margin (ps) while SLVT cells are swapped to LVT. The
+# repair with new wires aims at the same setup margin, a hold margin (ps) and
+# a slew and capacitance margin (percent), which cover the nets that it
+# changes until the finishing stage extracts them. Its detailed route needs
+# about the memory of the routing stage, so it runs only with ECO_NEW_WIRES.
 export ECO_SLVT_SHARE = 24.5
 export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 8
+export ECO_SLEW_MARGIN = 10
+export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_ROUTE_ITERATIONS = 20
+export ECO_NEW_WIRES = 0
 
 # finish
 export GDS_ALLOW_EMPTY = fakeram.*

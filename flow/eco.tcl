@@ -6,22 +6,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set slvt_limit $::env(ECO_SLVT_SHARE)
 set margin $::env(ECO_SETUP_MARGIN)
 
-# Read the routed parasitics (flow/eco_extract.tcl)
-set spef $::env(ECO_RESULTS_DIR)/5_route.spef
-
-# Annotate both corners from the extraction
-# A master swap drops the annotation of the nets on the cell, so the file is
-# read again after every change. The wires stay, so it stays true.
-proc annotate {} {
-  global spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# Rename the control clock delay nets
+# The clock tree stage gave them their buffers' names, which neither the SPEF
+# nor a Verilog netlist can hold twice. The extraction renamed them alike.
+foreach net [$block getNets] {
+  if {[regexp {^clk_ctrl_delay_([0-9]+)$} [$net getName] -> index]} {
+    $net rename "clk_ctrl_delayed_$index"
+  }
 }
-annotate
+
+# Annotate both corners from the extraction (flow/eco_extract.tcl)
+# A threshold swap keeps the annotation of the nets on the cell.
+read_spef -corner slow $::env(ECO_RESULTS_DIR)/5_route.spef
+read_spef -corner fast $::env(ECO_RESULTS_DIR)/5_route.spef
 
 # Count logic cells by threshold
 # Physical-only cells (taps, fill, decap) are left out of the share.
@@ -65,41 +67,6 @@ proc cell_slack {inst} {
   return $worst
 }
 
-puts [format "Before the change: SLVT %.2f%% of logic cells" [slvt_share]]
-report_worst_slack -max
-report_worst_slack -min
-
-# Swap SLVT cells with slack to LVT
-# The flavours share footprint and pins, so no wire changes. Clock tree cells
-# and cells on no timed path stay as they are, and the rest are taken in order
-# of falling slack. A batch that takes setup below the margin, or hold
-# below where it started, is undone half by half until both hold.
-set candidates {}
-foreach inst [logic_cells] {
-  set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $name]} {
-    continue
-  }
-  set lvt [[ord::get_db] findMaster [string range $name 0 end-2]L]
-  if {$lvt eq "NULL"} {
-    continue
-  }
-  set clocked [regexp {^(clkbuf_|delaybuf_|clk_ctrl_delay_)} [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set clocked 1
-    }
-  }
-  set slack [cell_slack $inst]
-  if {$clocked || $slack > 1e8} {
-    continue
-  }
-  lappend candidates [list $inst $slack $lvt]
-}
-set candidates [lsort -real -decreasing -index 1 $candidates]
-utl::info FLW 930 "[llength $candidates] SLVT cells could swap to LVT."
-
 # Setup slack in ps; the timer works in seconds
 proc setup_wns {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -109,46 +76,140 @@ proc hold_wns {} {
   return [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
 
-# Keep setup at the margin, or where it was if it started below, and hold
-# where it was
-set floor [expr {min([setup_wns], $margin)}]
-set hold_floor [expr {min([hold_wns], 0.0)}]
-proc holds {} {
-  global floor hold_floor
-  annotate
-  return [expr {[setup_wns] >= $floor && [hold_wns] >= $hold_floor}]
+# Pins over Liberty's slew and capacitance limits
+# Neither Liberty nor the SDC limits fanout, so there is nothing to count.
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-set index 0
-set batch 2000
-while {[slvt_share] > $slvt_limit && $index < [llength $candidates]} {
-  set chosen [lrange $candidates $index [expr {$index + $batch - 1}]]
-  foreach entry $chosen {
-    lassign $entry inst slack lvt
-    set old([$inst getName]) [$inst getMaster]
-    $inst swapMaster $lvt
-  }
-  while {![holds] && [llength $chosen] > 1} {
-    set half [expr {[llength $chosen] / 2}]
-    foreach entry [lrange $chosen $half end] {
-      set inst [lindex $entry 0]
-      $inst swapMaster $old([$inst getName])
+
+# Output ports that switch with no buffer or register of their own before
+# the pin
+proc unbuffered_outputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
-    set chosen [lrange $chosen 0 [expr {$half - 1}]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIE* $master]} {
+      continue
+    }
+    if {![regexp {^(BUF|DFF|SDF)} $master] || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 1} {
+      lappend ports $bterm
+    }
   }
-  if {![holds]} {
-    set inst [lindex $chosen 0 0]
-    $inst swapMaster $old([$inst getName])
-    set batch [expr {max(1, $batch / 2)}]
-  }
-  incr index [llength $chosen]
-  puts [format "Swapped up to candidate %d: SLVT %.2f%%, setup WNS %.2f ps, hold WNS %.2f ps" \
-    $index [slvt_share] [setup_wns] [hold_wns]]
+  return $ports
 }
-puts [format "After the swap to LVT: SLVT %.2f%% of logic cells" [slvt_share]]
+
+# Pins of a net by instance and terminal name
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc report_state {title} {
+  puts [format "%s: SLVT %.2f%%, setup WNS %.2f ps, hold WNS %.2f ps, %d slew and %d capacitance violations, %d unbuffered outputs" \
+    $title [slvt_share] [setup_wns] [hold_wns] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [llength [unbuffered_outputs]]]
+}
+
+report_state "Before the change"
+
+# Trim the control clock to the core clock
+# Threshold swaps in its root delay chain need no new wires, and the
+# annotation stays, so nothing has to be refreshed after each swap.
+source flow/clock_ctrl_trim.tcl
+clock_ctrl_trim 0 {}
+report_state "After the control clock trim"
+
+# Keep setup at the margin, or where it was if it started below, and hold
+# and the electrical limits where they were
+proc holds {} {
+  global floor hold_floor electrical_floor
+  return [expr {[setup_wns] >= $floor && [hold_wns] >= $hold_floor && [electrical_violations] <= $electrical_floor}]
+}
+
+# Swap SLVT cells with slack to LVT
+# The flavours share footprint and pins, so no wire changes. Clock tree cells
+# and cells on no timed path stay as they are, and the rest are taken in order
+# of falling slack. A batch that breaks a floor is undone half by half until
+# every floor holds.
+proc swap_to_lvt {} {
+  global slvt_limit floor hold_floor electrical_floor margin
+  set floor [expr {min([setup_wns], $margin)}]
+  set hold_floor [expr {min([hold_wns], 0.0)}]
+  set electrical_floor [electrical_violations]
+  set candidates {}
+  foreach inst [logic_cells] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $name]} {
+      continue
+    }
+    set lvt [[ord::get_db] findMaster [string range $name 0 end-2]L]
+    if {$lvt eq "NULL"} {
+      continue
+    }
+    set clocked [regexp {^(clkbuf_|delaybuf_|clk_ctrl_delay_)} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    set slack [cell_slack $inst]
+    if {$clocked || $slack > 1e8} {
+      continue
+    }
+    lappend candidates [list $inst $slack $lvt]
+  }
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  utl::info FLW 930 "[llength $candidates] SLVT cells could swap to LVT."
+
+  set index 0
+  set batch 2000
+  while {[slvt_share] > $slvt_limit && $index < [llength $candidates]} {
+    set chosen [lrange $candidates $index [expr {$index + $batch - 1}]]
+    foreach entry $chosen {
+      lassign $entry inst slack lvt
+      set old([$inst getName]) [$inst getMaster]
+      $inst swapMaster $lvt
+    }
+    while {![holds] && [llength $chosen] > 1} {
+      set half [expr {[llength $chosen] / 2}]
+      foreach entry [lrange $chosen $half end] {
+        set inst [lindex $entry 0]
+        $inst swapMaster $old([$inst getName])
+      }
+      set chosen [lrange $chosen 0 [expr {$half - 1}]]
+    }
+    if {![holds]} {
+      set inst [lindex $chosen 0 0]
+      $inst swapMaster $old([$inst getName])
+      set batch [expr {max(1, $batch / 2)}]
+    }
+    incr index [llength $chosen]
+    puts [format "Swapped up to candidate %d: SLVT %.2f%%, setup WNS %.2f ps, hold WNS %.2f ps" \
+      $index [slvt_share] [setup_wns] [hold_wns]]
+  }
+}
+swap_to_lvt
+report_state "After the swap to LVT"
 
 # Speed up the failing setup paths
 # Their combinational cells go to SLVT, hold buffers and registers aside, as
-# long as hold stays where it was. A round that gains nothing is undone.
+# long as hold and the electrical limits stay where they were. A round that
+# gains nothing is undone.
 set floor -1e9
 for {set round 1} {$round <= 6} {incr round} {
   set start [setup_wns]
@@ -184,26 +245,164 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach inst $swapped {
       $inst swapMaster $raised([$inst getName])
     }
-    annotate
     puts [format "Round %d undone: %d cells would leave setup at %.2f ps" $round [llength $swapped] $start]
     break
   }
   puts [format "Round %d: %d cells to SLVT, setup WNS %.2f ps, hold WNS %.2f ps" $round [llength $swapped] [setup_wns] [hold_wns]]
 }
-puts [format "After the change: SLVT %.2f%% of logic cells" [slvt_share]]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay min -format full_clock_expanded
+report_state "After the threshold swaps"
 
-# Rename the control clock delay nets
-# The clock tree stage gave them their buffers' names, which a Verilog netlist
-# cannot hold twice.
-foreach net [$block getNets] {
-  if {[regexp {^clk_ctrl_delay_([0-9]+)$} [$net getName] -> index]} {
-    $net rename "clk_ctrl_delayed_$index"
-  }
+# Repair with new wires where threshold swaps were not enough
+# Buffers and new sizes go in under incremental global routing, and only the
+# changed nets are then routed again in detail. The resizer keeps the
+# extracted parasitics of the nets it leaves alone and sees a net that it
+# changes without its wire (EST-0027), which the margins cover until the
+# finishing stage extracts the block again. Estimating from the global
+# routes instead clashes with the annotation (EST-0104).
+# Its detailed route walks the whole block, and its memory passed 20 GB
+# within a tenth of the first pass for 80 changed nets, so the repair runs
+# only where ECO_NEW_WIRES allows it.
+set repair [expr {[setup_wns] < 0.0 || [hold_wns] < 0.0 || [electrical_violations] > 0 \
+  || [llength [unbuffered_outputs]] > 0}]
+if {$repair && !$::env(ECO_NEW_WIRES)} {
+  utl::warn FLW 934 "Violations remain and ECO_NEW_WIRES is 0, so no cell is added."
 }
+if {$repair && $::env(ECO_NEW_WIRES)} {
+  set start_time [clock seconds]
+  remove_fillers
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  source_step_tcl PRE GLOBAL_ROUTE
+
+  # Record every cell and the pins of every net before the repair
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+
+  global_route -start_incremental
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+  # Buffer output ports
+  # The tool's port buffering skips ports that were tied off when it ran,
+  # such as the scan outputs before the chains were stitched. Each buffer
+  # goes beside its pin and is legalised with the other new cells.
+  set core [$block getCoreArea]
+  set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  foreach bterm [unbuffered_outputs] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    set net [$bterm getNet]
+    set pin_net [odb::dbNet_create $block [$bterm getName]]
+    if {$pin_net eq "NULL"} {
+      set pin_net [odb::dbNet_create $block [regsub -all {\[|\]} [$bterm getName] _]pin]
+    }
+    $bterm connect $pin_net
+    set buffer [odb::dbInst_create $block $port_master [regsub -all {\[|\]} [$bterm getName] _]buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    utl::info FLW 931 "Buffered output [$bterm getName]."
+  }
+
+  # Repair slew and capacitance, then setup, then hold
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin $margin -verbose
+  repair_timing -hold -setup_margin $margin -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  report_state "After the repair, new wires estimated"
+
+  # Place new and resized cells around the fixed rest
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take up the wires of every net whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 932 "[dict size $touched] nets changed, $destroyed routed nets taken up."
+
+  # Route the changed nets
+  # The router takes up and routes again every net that has guides, so only
+  # the changed nets keep theirs.
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  set route_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  detailed_route {*}$route_args
+  set iterations 0
+  while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iterations
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  utl::info FLW 933 "Repair with new wires took [expr {[clock seconds] - $start_time}] s."
+  report_state "After routing, new wires estimated"
+}
+
+# Hold the SLVT share after the repair
+# Its sizing may raise thresholds, and the swap back keeps every wire.
+if {[slvt_share] > $slvt_limit} {
+  swap_to_lvt
+}
+report_state "After the change"
+report_tns
+report_checks -path_delay max -format full_clock_expanded
+report_checks -path_delay min -format full_clock_expanded
 
 # Write the changed database for the finishing stage
 orfs_write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
