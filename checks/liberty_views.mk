@@ -6,21 +6,24 @@ VIEWS_SPEF ?= $(VIEWS_ODB:.odb=.spef)
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 
-# Port timing in sta, of the block (flat) or of a view
+# Port timing in sta, of the block (flat) or of a late and an early view
 views_timing = VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBERTY='$(call corner_liberty,$(1))' \
-  VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_VIEW=$(3) VIEWS_DIR=$(VIEWS_DIR) \
-  VIEWS_TABLE=$(VIEWS_DIR)/block_$(1).txt NUM_CORES=$(NUM_CORES) \
+  VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_VIEW=$(3) VIEWS_EARLY=$(4) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_TABLE=$(VIEWS_DIR)/block_$(1).txt VIEWS_VIEW_TABLE=$(5) NUM_CORES=$(NUM_CORES) \
   sta -no_init -no_splash -exit checks/liberty_views_timing.tcl
 
 .PHONY: liberty-views check-liberty-views check-liberty-views-fault
-liberty-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pcu_$(corner).lib)
+liberty-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pcu_$(corner).lib $(VIEWS_DIR)/pcu_$(corner)_early.lib)
 
-# One corner a session
+# One corner a session, which writes the late and the early view
 $(VIEWS_DIR)/pcu_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) checks/liberty_views_write.tcl checks/liberty_views.sdc
 	@mkdir -p $(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=checks/liberty_views_write.tcl VIEWS_CORNER=$* \
 	  VIEWS_LIBERTY='$(call corner_liberty,$*)' VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 	  VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) RUN_LOG_NAME_STEM=liberty_view_$*
+
+$(VIEWS_DIR)/pcu_%_early.lib: $(VIEWS_DIR)/pcu_%.lib
+	@test -s $@ || { echo "FAIL: $@ was not written with $<"; exit 1; }
 
 # Port timing of the routed block
 $(VIEWS_DIR)/block_%.txt: $(VIEWS_NETLIST) $(VIEWS_SPEF) checks/liberty_views_timing.tcl checks/liberty_views.sdc
@@ -29,18 +32,29 @@ $(VIEWS_DIR)/block_%.txt: $(VIEWS_NETLIST) $(VIEWS_SPEF) checks/liberty_views_ti
 
 check-liberty-views: liberty-views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/block_$(corner).txt)
 	@failed=""; \
-	$(foreach corner,$(VIEW_CORNERS),$(call views_timing,$(corner),view,$(VIEWS_DIR)/pcu_$(corner).lib) 2>&1 \
+	$(foreach corner,$(VIEW_CORNERS),$(call views_timing,$(corner),view,$(VIEWS_DIR)/pcu_$(corner).lib,$(VIEWS_DIR)/pcu_$(corner)_early.lib,$(VIEWS_DIR)/view_$(corner).txt) 2>&1 \
 	  | tee $(VIEWS_DIR)/view_$(corner).log | grep -v "^Warning" || failed="$$failed $(corner)";) \
 	if [ -n "$$failed" ]; then echo "FAIL: a Liberty view is more than 10 ps from the routed block at:$$failed"; exit 1; fi; \
-	echo "PASS: every port arc of the slow, typical and fast views is within 10 ps of the routed block"
+	echo "PASS: every port arc of the late and early views at $(VIEW_CORNERS) is within 10 ps of the routed block"
 
-# Show that the check catches one arc moved by 20 ps
-check-liberty-views-fault: $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/block_slow.txt
-	tclsh tests/cases/liberty_view_fault.tcl $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/pcu_slow_fault.lib
-	@if $(call views_timing,slow,view,$(VIEWS_DIR)/pcu_slow_fault.lib) > $(VIEWS_DIR)/view_fault.log 2>&1; then \
-	  echo "FAIL: the Liberty view check passed a view with one arc moved by 20 ps"; exit 1; fi
-	@grep "^FAIL setup\|^FAIL hold" $(VIEWS_DIR)/view_fault.log || true
-	@grep -q "^FAIL setup fb_in_data\[9\] rise: " $(VIEWS_DIR)/view_fault.log || \
+# Show that the check catches one arc moved by 20 ps, in the late view and in
+# the early one
+views_fault = $(VIEWS_DIR)/view_fault_$(1).log
+check-liberty-views-fault: $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/pcu_slow_early.lib $(VIEWS_DIR)/block_slow.txt
+	tclsh tests/cases/liberty_view_fault.tcl setup $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/pcu_slow_fault.lib
+	@if $(call views_timing,slow,view,$(VIEWS_DIR)/pcu_slow_fault.lib,$(VIEWS_DIR)/pcu_slow_early.lib,$(VIEWS_DIR)/view_fault_setup.txt) \
+	    > $(call views_fault,setup) 2>&1; then \
+	  echo "FAIL: the Liberty view check passed a late view with one arc moved by 20 ps"; exit 1; fi
+	@grep "^FAIL" $(call views_fault,setup) || true
+	@grep -q "^FAIL setup fb_in_data\[9\] rise: " $(call views_fault,setup) || \
 	  { echo "FAIL: missed the edited setup arc of fb_in_data[9]"; exit 1; }
 	@echo "caught: fb_in_data[9] rising setup 20 ps longer"
-	@echo "PASS: the Liberty view check fails on a view with one arc moved by 20 ps"
+	tclsh tests/cases/liberty_view_fault.tcl clock-to-output $(VIEWS_DIR)/pcu_slow_early.lib $(VIEWS_DIR)/pcu_slow_early_fault.lib
+	@if $(call views_timing,slow,view,$(VIEWS_DIR)/pcu_slow.lib,$(VIEWS_DIR)/pcu_slow_early_fault.lib,$(VIEWS_DIR)/view_fault_clock-to-output.txt) \
+	    > $(call views_fault,clock-to-output) 2>&1; then \
+	  echo "FAIL: the Liberty view check passed an early view with one arc moved by 20 ps"; exit 1; fi
+	@grep "^FAIL" $(call views_fault,clock-to-output) || true
+	@grep -q "^FAIL clock-to-output-min fb_out_data\[9\] rise: " $(call views_fault,clock-to-output) || \
+	  { echo "FAIL: missed the edited clock-to-output arc of fb_out_data[9]"; exit 1; }
+	@echo "caught: fb_out_data[9] rising clock-to-output 20 ps shorter in the early view"
+	@echo "PASS: the Liberty view check fails on a late and an early view with one arc moved by 20 ps"

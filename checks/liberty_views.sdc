@@ -9,5 +9,6 @@ set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low in functional mode, so every flop captures its data input.
 set_case_analysis 0 [get_ports scan_en]
 
-# There are no derates, drivers or loads. The top derates the view's arcs, and
-# a driver on a clock port would be counted into every arc.
+# There are no derates, drivers or loads. A driver on a clock port would be
+# counted into every arc. The top derates the view's delay arcs as it does a
+# cell's, but not its setup and hold arcs.

@@ -30,8 +30,13 @@ switch $mode {
     link_design pcu
   }
   view {
-    puts "Reading the view $::env(VIEWS_VIEW)"
-    read_liberty $::env(VIEWS_VIEW)
+    # Read the late view for setup and the early one for hold
+    set late $::env(VIEWS_VIEW)
+    set early $::env(VIEWS_EARLY)
+    if {$late eq "" || $early eq ""} { error "the check needs a late and an early view" }
+    puts "Reading the views $late (late) and $early (early)"
+    read_liberty -max $late
+    read_liberty -min $early
     set wrapper [file join $::env(VIEWS_DIR) pcu_view_top.v]
     set declarations {}
     set connections {}
@@ -61,7 +66,8 @@ foreach clock {clk_core clk_ctrl} {
   set_input_delay 0 -clock $clock -add_delay $data_inputs
   set_output_delay 0 -clock $clock -add_delay $outputs
 }
-set_load 10 $outputs
+set load 10
+set_load $load $outputs
 
 # Read the parasitics of the block
 # They are read after set_load, which sta would otherwise apply wrongly.
@@ -75,6 +81,39 @@ if {$mode eq "flat"} {
   if {[llength $messages]} { error "[llength $messages] SPEF lines not applied" }
 }
 sta::worst_slack_cmd max
+
+# State what this side holds
+# The clock latency is the earliest and the latest rising clock arrival at a
+# register or memory, which the view holds inside its arcs.
+sta::redirect_string_begin
+report_clock_latency -include_internal_latency -digits 1
+set report [sta::redirect_string_end]
+set latencies {}
+set rising 0
+foreach line [split $report "\n"] {
+  if {[regexp {^Clock (\S+)} $line -> clock]} {
+    set rising 0
+  } elseif {[string trim $line] eq "rise -> rise"} {
+    set rising 1
+  } elseif {$rising && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> earliest latest]} {
+    lappend latencies "$clock $earliest to $latest ps"
+    set rising 0
+  }
+}
+if {[llength $latencies] != 2} { error "no rising latency of both clocks in report_clock_latency" }
+set side [expr {$mode eq "flat" ? "block" : "view"}]
+puts "The $side holds: no derate, clocks propagated from ideal ports (slew 0, no driver),"
+puts "  data inputs at slew 0 without driver, $load fF on every output,"
+puts "  clock latency [join $latencies {, }]"
+if {$mode eq "view"} {
+  foreach view [list $late $early] {
+    set file [open $view]
+    set found [regexp {comment\s*:\s*"([^"]*)";} [read $file 4096] -> comment]
+    close $file
+    if {!$found || $comment eq ""} { error "$view does not say how it was written" }
+    puts "  [file tail $view]: $comment"
+  }
+}
 
 # Find the worst slack of a set of path ends
 # Path ends last only until the next search, so each set is read at once.
@@ -134,14 +173,13 @@ foreach pin $outputs {
 }
 puts "[dict size $figures] port path figures"
 
-# Write the block's figures for the view's session
-if {$mode eq "flat"} {
-  set out [open $::env(VIEWS_TABLE) w]
-  dict for {key slack} $figures { puts $out [list {*}$key $slack] }
-  close $out
-  puts "Wrote $::env(VIEWS_TABLE)"
-  exit 0
-}
+# Write this side's figures
+set table [expr {$mode eq "flat" ? $::env(VIEWS_TABLE) : $::env(VIEWS_VIEW_TABLE)}]
+set out [open $table w]
+dict for {key slack} $figures { puts $out [list {*}$key $slack] }
+close $out
+puts "Wrote $table"
+if {$mode eq "flat"} { exit 0 }
 
 # Compare the view with the block
 set block {}
