@@ -76,10 +76,9 @@ export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export HOLD_SLACK_MARGIN = 10
-# The first pass repaired to 0 ps and lost up to 30 ps on paths into the
-# basis memories from global to detailed routing, most of it to hold buffers
-# of the memory clock skew, which the memory buffers remove. A third of that
-# is asked of the repair here, and the change stage takes the rest.
+# Setup is repaired to 10 ps here and to 30 ps at the end of global route
+# (flow/global_route_finish.tcl), the loss measured from global to detailed
+# routing in the first pass.
 export SETUP_SLACK_MARGIN = 10
 export CLOCK_MEMORY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
