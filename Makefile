@@ -169,3 +169,48 @@ function:
 # Continuous integration
 ci: check-tables function check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
   check-survivors check-constant-registers check-constant-registers-fault ci-flow check-floorplan-fault
+
+# Release sign-off
+# Build the block to GDS, run the sign-off tool and every own check with its
+# fault case on the final database, and end with a summary in which only
+# SIGNOFF PASS and a passing check count. Every step runs even after an
+# earlier one fails. The sign-off tool writes its figures to runs/signoff.csv.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_LOGS = $(BUILD)/signoff/summary
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CHECKS = check-tables check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
+  check-survivors check-constant-registers check-constant-registers-fault \
+  check-floorplan check-floorplan-fault check-chains check-chains-fault \
+  check-scan-flush check-scan-flush-fault check-slvt check-slvt-fault \
+  check-clock-tree check-clock-tree-fault check-abutment check-abutment-fault \
+  check-liberty-views check-liberty-views-fault views check-views check-views-fault
+signoff_step = { echo "Running $(1)"; $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  echo "$$? $(1)" >> $(SIGNOFF_LOGS)/status; tail -n 1 $(SIGNOFF_LOGS)/$(1).log; }
+
+.PHONY: signoff signoff-summary
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	: > $(SIGNOFF_LOGS)/status
+	@$(call signoff_step,flow,$(MAKE) --no-print-directory final)
+	@$(call signoff_step,signoff-run,signoff run signoff/pcu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record)
+	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check) \
+	  $(if $(filter check-floorplan check-chains,$(check)),CHECK_ODB=$(ECO_RESULTS)/6_final.odb));)
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-summary:
+	@echo "Sign-off summary of $(BUILD)"
+	@failed=0; \
+	for step in flow signoff-run $(SIGNOFF_CHECKS); do \
+	  status=$$(awk -v step=$$step '$$2 == step { print $$1 }' $(SIGNOFF_LOGS)/status); \
+	  last=$$(tail -n 1 $(SIGNOFF_LOGS)/$$step.log 2>/dev/null); \
+	  if [ -z "$$status" ]; then verdict=FAIL; last="no status, the step did not run"; \
+	  elif [ $$step = signoff-run ]; then verdict=$$(echo "$$last" | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
+	    [ -n "$$verdict" ] || verdict=FAIL; [ $$status -eq 0 ] || verdict=FAIL; \
+	  elif [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf "%-6s %-32s %s\n" $$verdict $$step "$$last"; \
+	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	echo "Open items in signoff/pending:"; sed 's/^/  /' signoff/pending; \
+	if [ $$failed -ne 0 ]; then echo "FAIL: $$failed steps did not pass, the design is not signed off"; exit 1; fi; \
+	echo "PASS: SIGNOFF PASS and every own check passed"

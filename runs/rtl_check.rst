@@ -1,0 +1,75 @@
+Netlist against the RTL
+=======================
+
+Sign-off's rtl check on the first full pass (RTL 85ca683) left 4 outputs,
+1,172 register next states and 27 basis memory inputs unmatched, while equiv
+(final against synthesized netlist) and gatesim passed::
+
+    differs registers u_givens.step_q[0]
+    only in the RTL: u_givens.step_q[1][0]      (and [1][1], [1][2], [2][0..2])
+    only in the final netlist: u_sched._15600_
+    only in the final netlist: u_sched._15601_
+    unmatched registers u_sched.seed_head[0]
+
+`signoff run --only rtl` on the routed block reproduced the list exactly,
+and a fresh synthesis of the same RTL gave the routed block's 1_synth.odb bit
+for bit, so the layout was not older than the RTL.
+
+Cause
+-----
+
+Yosys turned some register arrays into memories. `memory_share` and
+`opt_mem_widen` folded every word of an array into one wide word, and
+`memory_map` then named each flop after element 0 (`u_givens.step_q`, the
+covariance multipliers' `ticket_q` and `accumulator`). `memory_dff` folded
+the seed queue's read address register (`u_sched.seed_head`) into the read
+port, and `memory_map` rebuilt it as the unnamed flops `_15600_` and
+`_15601_`, which drive the seed read address and enable of all three basis
+memories. The check pairs registers by name, so these had no partner, and
+every register whose next state reads one of them was reported in turn. A
+`sat` run on the netlist's D pins showed `step_q` computing exactly the RTL's
+issue steps. Neither the front end nor an X in the RTL was involved.
+
+Fix
+---
+
+flow/synth_memories.tcl maps every register array to one flop word per
+element as the RTL is read, before synthesis can widen or fold it
+(`memory_collect`, `memory_map`, `opt_clean` in SYNTH_CANONICALIZE_TCL).
+
+========================================  ===============  ===============
+`--only rtl` on the scan-stitched          without (pl0)    with the hook
+placement, same RTL
+========================================  ===============  ===============
+registers whose next state differs        1,171 of 14,008  5 of 14,240
+basis memory inputs                       27 fail          717 of 717
+outputs                                   247 of 247       247 of 247
+RTL registers with no partner             204              9
+netlist registers with no partner         132              4 (lockups)
+area after synthesis, um2                 22,803.6         22,822.5
+========================================  ===============  ===============
+
+On the closure rebuild (RTL 9c1e397, flow d796954, database
+build/pcu/results/asap7/pcu/base/3_3_place_gp.odb) the check leaves the same
+five registers::
+
+    fail registers: 5 of 14240 registers' next states differ from the RTL:
+      u_covar.g_multiplier[0].u_mul.product[23], ..., u_givens.u_mul_re.product[23]
+    note: 9 registers of the RTL have no partner: ..., u_covar.g_multiplier[0].u_mul.sum_row[23] and 4 more
+
+Residue
+-------
+
+In the five 12 x 12 Booth multipliers the tree's top sum bit, `sum_row[23]`,
+loads 1 for every operand, so Yosys (`opt_dff`) removes the register and
+uses the constant. The RTL register holds 1 from the first clock edge on
+and is free only before it. The check gives an unpaired RTL register a free
+value and so reports `product[23]`, which reads it. The help of the check
+leaves power-up state unjudged, and nothing was retimed, so a `[[retimed]]`
+entry would misdescribe it. The item stays open as a 'tool:' row in
+signoff/pending, and `make check-constant-registers` stands in: it proves on
+the RTL with Yosys `sat` that the register is 1 from the first clock edge
+on, and fails on `sum_row[22]`, which is not constant.
+
+Not checked here: the four rsqrt `sum_row` bits that synthesis removes in
+the same way, which cause no failing point.
