@@ -35,6 +35,6 @@ check-reset-x-fault:
 	@python3 tests/cases/reset_x_fault.py $(RESET_X_RTL) $(RESET_X_FAULT_OUT)/rtl
 	@{ $(call reset_x_run,$(RESET_X_FAULT_OUT)/rtl,$(RESET_X_FAULT_OUT)); } 2>&1 | tee $(RESET_X_FAULT_OUT)/check.log || true
 	@tail -n 1 $(RESET_X_FAULT_OUT)/check.log | grep -q "^FAIL: " \
-	  || { echo "FAIL: the reset check did not fail on the RTL without the csr_bvalid reset"; exit 1; }
+	  || { echo "FAIL: the reset check did not fail on the RTL without the write response reset"; exit 1; }
 	@grep -q "^csr_bvalid unknown" $(RESET_X_FAULT_OUT)/check.log || { echo "FAIL: csr_bvalid was not found unknown"; exit 1; }
-	@echo "PASS: the reset check fails when csr_bvalid has no reset"
+	@echo "PASS: the reset check fails when the write response has no reset"

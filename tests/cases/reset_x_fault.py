@@ -8,7 +8,7 @@ source = pathlib.Path(sys.argv[1])
 target = pathlib.Path(sys.argv[2])
 MODULE = "pcu_csr.sv"
 RESET = "if (rst_ctrl) begin"
-REMOVED = "csr_bvalid <= 1'b0;"
+REMOVED = "response_valid_next = 1'b0;"
 
 # Copy the RTL
 target.mkdir(parents=True, exist_ok=True)
@@ -19,7 +19,7 @@ for path in files:
     (target / path.name).write_text(path.read_text())
 print(f"Copied {len(files)} files from {source} to {target}")
 
-# Drop the write response valid from the control domain's reset branch
+# Drop the write response valid from the first reset branch of the control domain
 lines = (target / MODULE).read_text().splitlines(keepends=True)
 start = next((index for index, line in enumerate(lines) if line.strip() == RESET), None)
 if start is None:
