@@ -1,0 +1,74 @@
+Closure pass
+============
+
+The block was rebuilt from synthesis with every change of the closure at
+once: port registers on every functional output, LOADING reset 0x0400, the
+orthonormalizer context count and the LANES 6 Givens window (RTL 9c1e397),
+register arrays mapped to flops as they are read (d796954), the die at
+1.400 and the gap between stacked user memories, the memory clock buffers
+and the routed control-clock trim, scan port buffers, setup repair to 30 ps
+and design repair with 20% slew and capacitance margins at the end of global
+route (27ce28a), all with `make BUILD=build/pcu` at flow commit 70270b6.
+Detailed routing ran on 6 threads, the rest on 8.
+
+Flow
+----
+
+=================  ========  ==================================================
+stage              time      result
+=================  ========  ==================================================
+clock trees        15 min    2,726 hold buffers, setup +12.3 ps, hold +10.0 ps
+global route       18 min    no overflow, 20.5% used, 431 more hold buffers,
+                             setup +30.7 ps and hold +7.3 ps after the finish
+                             script, no slew, capacitance or fanout violation
+detailed route     80 min    0 violations, 40.9 GB peak on 6 threads
+change stage       5 min     control clock gap +7.3 to -0.5 ps in one swap,
+                             SLVT 28.09% to 23.79%, setup +25.6 ps, hold
+                             -20.1 ps, no slew or capacitance violation
+finishing, GDS     7 min     6_final.odb, .v, .spef and .gds
+=================  ========  ==================================================
+
+Timing is the flow's own, with the slow and fast corners loaded. The hold
+buffers were 3,157 against 3,288 in the first pass. Of the 5,469 cells named
+hold* in the global-route database, 5,250 lead only to scan inputs, so the
+hold buffers follow from the shift paths between neighbouring flops rather
+than from the memory clock skew (count by an odb script on 5_1_grt.odb; the
+first pass's database gives 5,157 and 4,945).
+
+By class
+--------
+
+=================  ===================================  ==========================================
+class              first pass                           closure pass
+=================  ===================================  ==========================================
+rtl check          4 outputs, 1,172 registers, 27       5 registers (product[23] of the 12 x 12
+                   memory inputs unmatched              multipliers), tool row (runs/rtl_check.rst)
+clock insertion    352.2 ps SS                          310.0 ps SS (check-clock-tree, routed)
+clock skew         106.3 ps SS, 100.8 ps FF             61.2 ps SS, 52.4 ps FF
+control clock      mean 32 ps after the core clock      mean 4.6 ps after (276.1 against 271.5 ps)
+setup              +1.9 ps (flow), -0.3 ps sign-off     +25.6 ps (flow)
+hold               -14.8 ps sign-off, scan_in[5]        -20.1 ps (flow), scan_in[5] into chain 5
+electrical         72 to 87 slew pins, 7 scan_out       0 slew and capacitance violations (flow),
+                   ports unbuffered                     every scan port buffered
+routing            2 M4 spacing markers                 0 (router)
+outline            184.464 x 257.040 um, 1.393          183.600 x 257.040 um, 1.400 (check-floorplan)
+=================  ===================================  ==========================================
+
+Open
+----
+
+Hold at the head of chain 5. Its first flop is in the control domain, whose
+clock reaches it at 294.1 ps at SS, while the input budget of scan_in counts
+from a core register at 247.9 ps. The port buffer (BUFx2, RVT) gives 35.9
+ps, and the path needs about 20 ps more::
+
+    Startpoint: scan_in[5] (input port clocked by clk_core)
+    Endpoint: u_csr/held_address[0]$_DFFE_PP_
+      35.94  284.88 v scan_in_buffer_5/Y (BUFx2_ASAP7_75t_R)
+             -20.06   slack (VIOLATED)
+
+The change stage adds no cell without an incremental detailed route, which
+takes about the memory of the full route, so this was not repaired. The fix
+is at the chain head: begin each chain in the core domain, or give the
+scan_in buffer of a chain that begins in the control domain a delay cell,
+in the stitching script, so that the hold repair after the tree sees it.
