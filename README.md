@@ -16,52 +16,53 @@ flow/layout_picture.tcl from the first full pass (runs/first_pass.rst). The
 user memories are in the north-west, the basis memories along the south
 edge.
 
-The design is **not signed off**. The first full pass has a routed GDS and a
-full sign-off run in both modes at SS, TT and FF (runs/signoff_full.txt).
-That run ended SIGNOFF FAIL only on a stale pending row for LVS, which was
-clean, and is otherwise open on rtl, routing, slack, clocks and electrical.
+The design is **not signed off**. The closure pass (runs/closure.rst) was
+rebuilt from synthesis to GDS with every change of the closure at once and
+routed clean, with both clock trees within their limits, but hold misses by
+20.1 ps at the head of scan chain 5, and sign-off's rtl check stays open on a
+fault of the check itself (a 'tool:' row).
 
 ## RTL freeze
 
-The RTL is frozen at commit 85ca683 (LANES = 3), which every figure below
-was made from. The outline that 53% starting utilization gave is a die of
-184.464 x 257.040 um (core 180.144 x 252.720 um inside a 2.16 um margin).
-An RTL change after this point needs a reason from a report, a review or a
-failing test, and the first full pass called for none.
+The RTL was frozen at 85ca683 and changed once since, at 9c1e397, for the
+closure: a register of its own on every functional output, LOADING reset
+0x0400, and the sustained rate at LANES 4 to 6. Each change gives its reason
+in its commit. The outline stays the one of RTL freeze, 53% starting
+utilization then, now a die of 183.600 x 257.040 um (1.400, core 179.280 x
+252.720 um inside a 2.16 um margin).
 
 ## Targets and results
 
-Figures come from the first full pass (runs/first_pass.rst): `make
-BUILD=build/pcu-route` through `final`, then `signoff run signoff/pcu.toml
--D build=build/pcu-route --out build/signoff/full --record`, whose figures
-are in runs/signoff.csv. The layout was made with the flow of commit
-4be0f66 from the RTL of 85ca683, and the own checks ran on the same final
-database.
+Figures come from the closure pass (runs/closure.rst): `make BUILD=build/pcu
+final` at flow commit 70270b6 from RTL 9c1e397, the own checks on its final
+database, and `signoff run signoff/pcu.toml -D build=build/pcu --out
+build/signoff/closure`, whose result is in runs/signoff_closure.txt once
+written. Rows marked "flow" are the flow's own timing with the slow and fast
+corners loaded.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, func SS/TT/FF | slack >= 0 | SS -0.3 ps at one end point (control-to-core crossing), TT and FF met | signoff slack | open by 0.3 ps |
-| hold, both modes | slack >= 0 | -14.8 ps (func SS) at scan_in[5] to one control register's scan input; FF met | signoff slack | open |
-| placed cells | about 50,000 (estimate) | 140,421 logic cells, 13,738 flops | own SLVT check | 2.8 times the estimate |
-| SLVT share | at most 25% | 24.03% | check-slvt | met |
-| outline, utilization | 1.4 aspect, 53% at placement | 180.144 x 252.720 um core, 54.4% after routing | check-floorplan | met |
-| scan chains | 8, within 5%, flush | 1,716 to 1,717 flops, all eight flush | check-chains, check-scan-flush | met |
-| clock insertion | at most 350 ps | 352.2 ps at a basis memory clock pin (SS), registers near 300 | check-clock-tree | open by 2.2 ps |
-| clock skew | at most 80 ps | 106.3 ps SS, 100.8 ps FF (memory pins) | check-clock-tree | open |
-| clock slew | 60 ps at TT | 62.4 ps at one register clock pin | signoff clocks | open |
-| signal slew | Liberty limits | 72 to 87 pins over 320 ps | signoff electrical | open |
-| routing | no marker | 2 M4 spacing markers at the stacked user memories | signoff routing | open |
-| DRC | kit deck clean | clean | signoff drc | met |
-| LVS, equivalence | clean, proved | LVS clean; final netlist proved equal to the synthesized one | signoff lvs, equiv | met |
-| netlist against RTL | proved | 4 outputs, 1,172 registers and 27 memory inputs unmatched | signoff rtl | open |
-| IR drop | 2% per rail, feed at M8 crossings | 0.98% VDD, 0.84% VSS at 93.8 mW | signoff ir, power | met |
-| abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +436.7 ps, hold +160.6 ps (SS), +641.1 and +70.2 ps (FF) | check-abutment | met |
-| Liberty views | within 10 ps | up to 47.8 ps off (shortest clock-to-output) | check-liberty-views | open |
+| setup, func SS/TT/FF | slack >= 0 | +25.6 ps (flow, SS) | change stage | met in the flow |
+| hold, both modes | slack >= 0 | -20.1 ps (flow, SS) at scan_in[5] into chain 5's first flop, a control register | change stage | open |
+| placed cells | about 50,000 (first estimate) | 139,450 placed cells; 137,454 at synthesis, 2.8 times the estimate (doc/spec.rst, Planned size) | check-slvt, synthesis report | explained, not padded or cut |
+| SLVT share | at most 25% | 23.79% | check-slvt | met |
+| outline | die 1.4, 47,100 to 47,700 um2 | 183.600 x 257.040 um, 1.4000, 47,192.5 um2 | check-floorplan | met |
+| utilization | 53% at placement, at most 70% after the tree | 53.6% after the scan swap, 54.69% routed | check-floorplan | met |
+| scan chains | 8, within 5% | 1,747 to 1,748 flops, every scan flop on one chain, each port buffered | check-chains | met |
+| clock insertion | at most 350 ps | clk_core 310.0 ps, clk_ctrl 279.0 ps (SS, routed) | check-clock-tree | met |
+| clock skew | at most 80 ps, memory pins included | 61.2 ps SS, 52.4 ps FF | check-clock-tree | met |
+| control clock | in phase with the core clock | mean 4.6 ps after the core clock's (SS) | check-clock-tree | met |
+| signal slew, capacitance | Liberty limits | no violation (flow, after the change stage) | change stage | met in the flow |
+| routing | no marker | 0 violations after detailed route | router | met |
+| netlist against RTL | proved | 5 registers (product[23] of the 12 x 12 multipliers), a fault of the check | signoff rtl, check-constant-registers | tool row |
+| sustained rate | segment_cycles x lanes <= 49,152 at LANES 3 to 6 | 49,146, 49,148, 49,145, 49,152 | signoff bench, check-lanes-range | met |
+| orthonormality | 16 LSB | worst 7.62 LSB (workload), 3.40 LSB (reset loading) | signoff bench | met |
+| testbench, coverage | every run passes, 90% | every run passes; 1,446 of 1,446 lines, 521 of 521 branches | signoff bench, coverage | met |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the 3 survivors are equivalent, with assertions | signoff mutants, check-survivors | met |
 | four-state reset | no unknown control output | none unknown in 200 cycles | check-reset-x | met |
-| sustained rate | segment_cycles x lanes <= 49,152 | 16,382 x 3 = 49,146 | signoff bench | met |
-| testbench, coverage | every run passes, 90% | 10 of 10 runs; 100% lines and branches | signoff bench, coverage | met |
-| gate simulation | bench on both netlists | passes | signoff gatesim | met |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20, 4 survivors | signoff mutants | bars met, survivors open |
+
+The first full pass's figures (RTL 85ca683) are in runs/first_pass.rst and
+runs/table.rst.
 
 ## Layout of the repository
 
@@ -91,69 +92,50 @@ Icarus Verilog.
 | `make ci-flow` | synthesis through global placement, the early sign-off run, the floorplan check and the chain check |
 | `make check-scan-flush`, `check-chains`, `check-slvt`, `check-reset-x`, `check-clock-tree`, `check-abutment`, `check-liberty-views`, `check-floorplan` | the project's own checks on the final results; each has a `-fault` target that shows it failing on a bad input |
 | `make clock-tree-trial TRIAL_ARGS=...` | one trial clock tree on the placement, as in runs/clock_tree.rst |
-| `make ci` | tables, function, the reset check and its fault, ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
+| `make check-lanes-range`, `check-survivors`, `check-constant-registers` | the rate at LANES 4, 5 and 6, the equivalent survivors' triggers, and the proof of the register synthesis removes as constant |
+| `make views`, `check-views`, `check-views-fault` | the hand-off views from the final database, read back by OpenROAD, OpenSTA and KLayout, and their damaged copies |
+| `make signoff` | the flow to GDS, `signoff run` and every own check with its fault case, ending with a summary in which only SIGNOFF PASS and passing checks count |
+| `make ci` | tables, function, the reset, rate, survivor and constant-register checks and their faults, ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
 
 The full sign-off run is `signoff run signoff/pcu.toml --out build/signoff/full`
 after `make final` (about 35 minutes on 6 jobs; the flow takes about two and
-a half hours on 8 threads and 42 GB in detailed routing). Pass `-D build=...`
+a half hours, detailed routing 80 minutes and 41 GB on 6 threads). Pass `-D build=...`
 when the flow ran with another `BUILD`.
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the full RTL at
-LANES = 3, frozen; constraints for both modes; the flow from synthesis to
-GDS with scripted clock trees, hold repair at SS and FF and a change stage;
-coverage; scan chains and their flush; SLVT share; IR drop at the assumed
-chip feed points; abutment; the four-state reset simulation.
+Closed in the closure pass: the rtl check's 1,172 unmatched registers and
+27 memory inputs (synthesis folded register arrays, runs/rtl_check.rst),
+clock insertion and skew with a buffer of its own at each memory clock pin,
+the control clock balanced with routed parasitics, the two M4 markers at the
+stacked memories, the slew misses (design repair after setup repair at
+global route, runs/electrical.rst), buffers on every scan port, the die's
+aspect, the rate at LANES 4 to 6, the reset LOADING, the three survivors
+shown equivalent, and the size explained.
 
 Open (each stands in signoff/pending with its figure):
 
-- Clock skew and insertion. The seven memory clock pins are joined to free
-  register leaves after the tree, but the nearest free leaves to the basis
-  memories are over 100 um away, because the logic in their channels is
-  clocked behind gates. The basis memories are clocked up to 106 ps after
-  the earliest register and 2.2 ps beyond the 350 ps insertion limit. The
-  next pass should drive each memory from its own buffer placed beside it
-  and fed from an upstream free net whose arrival leaves room for it.
-- Two M4 spacing markers remain where a user memory's pin lies on the edge
-  shared with the memory stacked on it. The stacked user memories need a
-  gap of a few tracks.
-- Sign-off's rtl check leaves 4 outputs (CAPABILITY bits of `csr_rdata`),
-  1,172 register next states and 27 basis memory address and enable inputs
-  unmatched against the RTL, while the final netlist is proved equal to the
-  synthesized one and the testbench passes on both netlists. The cause is
-  not found yet.
-- Setup misses by 0.3 ps at SS on one control-to-core crossing, and hold by
-  up to 14.8 ps at SS on one scan input path into the control domain. The
-  control clock's root delay was sized with placement parasitics and now
-  arrives 32 ps after the core clock. No routed ECO with new buffers was
-  made, because each detailed route of the block takes over an hour.
-- Signal slew exceeds 320 ps on 72 to 87 pins at SS, TT and FF, and one
-  register clock pin reaches 62.4 ps at TT against 60. The seven scan_out
-  ports have no output buffer.
-- The Liberty views are up to 47.8 ps from the routed block, mostly in the
-  shortest clock-to-output of outputs that the view holds as one delay, and
-  up to 17 ps in the longest fb_out clock-to-output.
-- The block has 140,421 logic cells, 2.8 times the planned size. The
-  orthonormalizer alone is about 50,000 cells, with twelve 17x13
-  multipliers for its projections and eight 16x16 for norms and scaling, and
-  each MAC lane's operand selects are wide. LANES = 3 is the nearest
-  setting, and the function was not cut.
-- Four mutants survive and have no test that shows them. By reading the
-  RTL, three look unreachable or without effect (an rsqrt leading-pair code
-  for norms of 2^32 and more, which Y cannot reach; egress's ready term for
-  initialization, which never meets a waiting result; a residual carry
-  enable one cycle ahead of its only reader). The fourth changes only the
-  order in which the orthonormalizer issues ready projections, so only
-  result timing shows it. None of this is proved.
-- With the reset LOADING of 4, basis columns outside the users' span keep
-  only a few LSB after projection and lose orthogonality (up to about 970
-  LSB of 2048, seen with the model). From 0x400 up they stay within about
-  4 LSB. The reset value or a note to software is still to be decided.
-- At LANES 4 and 6 the orthonormalizer's longer pipeline needs a third
-  context, so those settings now run about 17% below their rate.
-- The coverage exclusions match by line text, so three covered final
-  `else` arms that share a line with an excluded arm are left out too.
+- Hold at the head of chain 5 misses by 20.1 ps in the flow's timing. The
+  chain begins in the control domain, whose clock reaches its first flop
+  about 46 ps after the core register that the scan_in budget counts from.
+  The change stage adds no cell without an incremental detailed route, which
+  needs about the memory of the full route, so the fix belongs in the
+  stitching script (begin each chain in the core domain, or a delay cell on
+  that scan_in buffer) and a new pass.
+- Sign-off's rtl check reports product[23] of the five 12 x 12 Booth
+  multipliers, whose top sum bit synthesis removes as the constant 1. This
+  is the check's fault (it gives the removed RTL register a free start
+  value); `make check-constant-registers` proves the register is 1 from the
+  first clock edge on and stands in.
+- The Liberty views are written with early and late output arcs timed on
+  the block at seven loads (runs/liberty_views.rst). On the first pass's
+  block the check passed within 0.4 ps; on the closure block its result is
+  pending. The output arcs come from the same timer as the check's block
+  side, so for clock-to-output the check confirms the writing rather than an
+  independent model, and the setup and hold arcs are not derated.
+- The coverage exclusions match whole lines, and Verilator counts three
+  covered final `else` arms on the same lines, so those are left out too.
 - The four-state reset simulation runs on the RTL converted by Yosys, not on
-  the gate netlist, whose synthesized reset logic reads some registers as
-  the NOR of Q and its inverse, which four-state simulation cannot resolve.
+  the gate netlist, whose reset logic four-state simulation cannot resolve.
+- The hand-off views (`make views`, `check-views`) were built and read back
+  from the first pass's database only. Release 1.0 is not made.
