@@ -12,7 +12,7 @@ a Wi-Fi 7 access-point chip, one per 80 MHz segment.
 ![Routed layout](runs/pcu_routed.png)
 
 The picture is the routed block after the change stage, drawn by
-flow/layout_picture.tcl from the first full pass (runs/first_pass.rst). The
+flow/layout_picture.tcl from the closure pass (runs/closure.rst). The
 user memories are in the north-west, the basis memories along the south
 edge.
 
