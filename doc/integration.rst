@@ -9,8 +9,8 @@ wire of the chip's own. Each instance has its own AXI4-Lite port, result
 stream, clocks, resets and scan chains, all on its north and south edges.
 
 The block is not signed off yet (see the README). Every figure below comes
-from the first full pass (runs/first_pass.rst), made from the RTL frozen at
-LANES = 3, and stands until the closure pass replaces it. The IR drop rests
+from the closure pass (runs/closure.rst), made from RTL 9c1e397 at
+LANES = 3, except where a line names the first full pass. The IR drop rests
 on the memories' assumed power and every memory path on the memories'
 typical-only timing views, so those figures are estimates.
 
@@ -41,20 +41,19 @@ hold uncertainty.
    * - Item
      - Value
    * - die (the LEF's SIZE)
-     - 184.464 x 257.040 um
+     - 183.600 x 257.040 um
    * - row pitch
-     - 184.464 um
+     - 183.600 um
    * - forwarded stream setup, SS and FF
-     - +436.7 ps, +641.1 ps
+     - +424.6 ps, +658.8 ps
    * - forwarded stream hold, SS and FF
-     - +160.6 ps, +70.2 ps
+     - +138.9 ps, +66.2 ps
 
-Take the row pitch from the LEF's SIZE. The closure pass is to make the die
-183.6 um wide.
+Take the row pitch from the LEF's SIZE.
 
 The forward path into a neighbour has almost no wire, so its hold margin is
 what the chip may spend on clock skew between two neighbours. The clock of
-the east instance may reach its port registers up to 70 ps after that of the
+the east instance may reach its port registers up to 66 ps after that of the
 west instance at FF before the stream fails hold. Feed the four instances'
 `clk_core` pins from one balanced branch to keep well inside that.
 
@@ -125,31 +124,32 @@ arrival at TT, where the check does not run.
    * - `clk_core`
      - SS
      - 271.5
-     - 245.9 to 352.2
+     - 248.8 to 310.0
    * - `clk_core`
      - TT
      - 214.3
      - not measured
    * - `clk_core`
      - FF
-     - 185.5
-     - 163.9 to 264.6
+     - 185.1
+     - 166.8 to 219.2
    * - `clk_ctrl`
      - SS
-     - 303.2
-     - 301.0 to 304.5
+     - 276.1
+     - 270.1 to 279.0
    * - `clk_ctrl`
      - TT
      - 226.7
      - not measured
    * - `clk_ctrl`
      - FF
-     - 181.7
-     - 178.7 to 183.5
+     - 165.9
+     - 159.7 to 168.9
 
-The latest `clk_core` sinks are the basis memories' clock pins. The
-registers alone end near 300 ps at SS. In the first pass `clk_ctrl` arrives
-32 ps after `clk_core` at SS, which the closure pass is to remove.
+Each memory clock pin has a buffer of its own and arrives with the
+registers. The control clock's root chain is trimmed at SS, so `clk_ctrl`
+arrives 4.6 ps after `clk_core` there and 19 ps before it at FF. The TT
+figures are from the first full pass's sign-off run.
 
 Resets
 ------
@@ -187,7 +187,8 @@ Scan
 ----
 
 Each instance has eight scan chains on the north edge (`scan_in[7:0]`,
-`scan_out[7:0]`), of 1,716 flops each and 1,717 on chain 7, which inverts.
+`scan_out[7:0]`), of 1,747 or 1,748 flops each, each port with a buffer of
+its own beside the pin.
 Chain 5 begins in the control domain and passes to the core domain through
 one lockup latch. The four flops of each reset synchronizer are on no chain.
 
@@ -197,7 +198,7 @@ from one 100 MHz source. In functional mode tie both low. The block allows
 
 At the chip you can either take all 32 chains to the tester or to a
 compressor, or join chain k of each instance to chain k of its east
-neighbour, which gives eight chains of 6,864 flops (6,868 on chain 7).
+neighbour, which gives eight chains of about 6,990 flops.
 When you join them, put a lockup latch on the launching instance's clock
 between `scan_out[k]` and the neighbour's `scan_in[k]`. The block's scan
 inputs assume data no earlier than the instance's own mean clock arrival,
