@@ -18,9 +18,11 @@ edge.
 
 The design is **not signed off**. The closure pass (runs/closure.rst) was
 rebuilt from synthesis to GDS with every change of the closure at once and
-routed clean, with both clock trees within their limits, but hold misses by
-20.1 ps at the head of scan chain 5, and sign-off's rtl check stays open on a
-fault of the check itself (a 'tool:' row).
+signed off in 26 of its checks, drc, lvs, routing, clocks, electrical,
+equiv, gatesim, mutants, power and IR drop among them (runs/signoff_closure.txt).
+Hold misses by 19.4 ps at the head of scan chain 5 and by 0.6 ps at FF on
+one input port, and sign-off's rtl check stays open on a fault of the check
+itself (a 'tool:' row).
 
 ## RTL freeze
 
@@ -36,14 +38,15 @@ utilization then, now a die of 183.600 x 257.040 um (1.400, core 179.280 x
 Figures come from the closure pass (runs/closure.rst): `make BUILD=build/pcu
 final` at flow commit 70270b6 from RTL 9c1e397, the own checks on its final
 database, and `signoff run signoff/pcu.toml -D build=build/pcu --out
-build/signoff/closure`, whose result is in runs/signoff_closure.txt once
-written. Rows marked "flow" are the flow's own timing with the slow and fast
-corners loaded.
+build/signoff/closure` (runs/signoff_closure.txt, SIGNOFF FAIL: 26 passed,
+open rtl and slack, and record failed because the run was not recorded).
+Rows marked "flow" are the flow's own timing with the slow and fast corners
+loaded.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, func SS/TT/FF | slack >= 0 | +25.6 ps (flow, SS) | change stage | met in the flow |
-| hold, both modes | slack >= 0 | -20.1 ps (flow, SS) at scan_in[5] into chain 5's first flop, a control register | change stage | open |
+| setup, func SS/TT/FF | slack >= 0 | met at SS, TT and FF (+25.6 ps in the flow at SS) | signoff slack | met |
+| hold, both modes | slack >= 0 | -19.4 ps SS, -9.8 ps TT at scan_in[5] into chain 5's first flop, a control register; -0.6 ps FF at fb_in_valid into its port register | signoff slack | open |
 | placed cells | about 50,000 (first estimate) | 139,450 placed cells; 137,454 at synthesis, 2.8 times the estimate (doc/spec.rst, Planned size) | check-slvt, synthesis report | explained, not padded or cut |
 | SLVT share | at most 25% | 23.79% | check-slvt | met |
 | outline | die 1.4, 47,100 to 47,700 um2 | 183.600 x 257.040 um, 1.4000, 47,192.5 um2 | check-floorplan | met |
@@ -52,8 +55,11 @@ corners loaded.
 | clock insertion | at most 350 ps | clk_core 310.0 ps, clk_ctrl 279.0 ps (SS, routed) | check-clock-tree | met |
 | clock skew | at most 80 ps, memory pins included | 61.2 ps SS, 52.4 ps FF | check-clock-tree | met |
 | control clock | in phase with the core clock | mean 4.6 ps after the core clock's (SS) | check-clock-tree | met |
-| signal slew, capacitance | Liberty limits | no violation (flow, after the change stage) | change stage | met in the flow |
-| routing | no marker | 0 violations after detailed route | router | met |
+| signal slew, capacitance, clock slew | Liberty limits, 60 ps clock slew at TT | no violation | signoff electrical, clocks | met |
+| routing, DRC, LVS | clean | clean | signoff routing, drc, lvs | met |
+| IR drop, power | 2% per rail | within 2% at 94.4 mW | signoff ir, power | met |
+| equivalence, gate simulation | proved, passes | proved, passes | signoff equiv, gatesim | met |
+| abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +424.6/+658.8 ps, hold +138.9/+66.2 ps (SS/FF) | check-abutment | met |
 | netlist against RTL | proved | 5 registers (product[23] of the 12 x 12 multipliers), a fault of the check | signoff rtl, check-constant-registers | tool row |
 | sustained rate | segment_cycles x lanes <= 49,152 at LANES 3 to 6 | 49,146, 49,148, 49,145, 49,152 | signoff bench, check-lanes-range | met |
 | orthonormality | 16 LSB | worst 7.62 LSB (workload), 3.40 LSB (reset loading) | signoff bench | met |
@@ -115,7 +121,8 @@ shown equivalent, and the size explained.
 
 Open (each stands in signoff/pending with its figure):
 
-- Hold at the head of chain 5 misses by 20.1 ps in the flow's timing. The
+- Hold at the head of chain 5 misses by 19.4 ps at SS in sign-off, and
+  hold at FF by 0.6 ps from fb_in_valid into its new port register. The
   chain begins in the control domain, whose clock reaches its first flop
   about 46 ps after the core register that the scan_in budget counts from.
   The change stage adds no cell without an incremental detailed route, which
