@@ -72,3 +72,25 @@ takes about the memory of the full route, so this was not repaired. The fix
 is at the chain head: begin each chain in the core domain, or give the
 scan_in buffer of a chain that begins in the control domain a delay cell,
 in the stitching script, so that the hold repair after the tree sees it.
+
+Repair with new wires
+---------------------
+
+The hold misses were repaired once with new cells on a copy of the closure
+database (`build/pcu2`, ECO_NEW_WIRES = 1, 4 threads). The resizer added 37
+hold buffers and 2 slew buffers (hold -20.06 to +8.02 ps, setup +31.8 ps,
+flow timing with the changed nets unextracted), and 78 nets were routed
+again. The first attempt on 6 threads was stopped by the kernel's
+out-of-memory killer at 40.8 GB while the sign-off run held 8 GB. Alone, on 4
+threads, detailed routing took 88 minutes at 41.4 GB, walked the whole block
+in every iteration and stayed at 247 markers from the first to the
+twentieth::
+
+    [INFO DRT-0199]   Number of violations = 247.
+    [INFO FLW-0933] Repair with new wires took 5293 s.
+
+The markers (115 end-of-line keep-out, 97 metal spacing, 17 end-of-line
+spacing, 15 shorts, 3 cut spacing) make that database unfit for sign-off, so
+it was not finished and the flow settings keep ECO_NEW_WIRES at 0. Holding
+the untouched nets while only the changed ones are routed, as special nets in
+a scratch session, is the next method to try.

@@ -125,10 +125,12 @@ Open (each stands in signoff/pending with its figure):
   hold at FF by 0.6 ps from fb_in_valid into its new port register. The
   chain begins in the control domain, whose clock reaches its first flop
   about 46 ps after the core register that the scan_in budget counts from.
-  The change stage adds no cell without an incremental detailed route, which
-  needs about the memory of the full route, so the fix belongs in the
-  stitching script (begin each chain in the core domain, or a delay cell on
-  that scan_in buffer) and a new pass.
+  One repair with new cells on a copy (37 hold buffers, hold +8.0 ps in the
+  flow) routed to 247 markers that twenty iterations did not clear, in 88
+  minutes at 41.4 GB (runs/closure.rst), so it was not used. The fix belongs
+  in the stitching script (begin each chain in the core domain, or a delay
+  cell on that scan_in buffer) and a new pass, or in an ECO route that holds
+  the untouched nets.
 - Sign-off's rtl check reports product[23] of the five 12 x 12 Booth
   multipliers, whose top sum bit synthesis removes as the constant 1. This
   is the check's fault (it gives the removed RTL register a free start
