@@ -61,15 +61,38 @@ Residue
 -------
 
 In the five 12 x 12 Booth multipliers the tree's top sum bit, `sum_row[23]`,
-loads 1 for every operand, so Yosys (`opt_dff`) removes the register and
-uses the constant. The RTL register holds 1 from the first clock edge on
-and is free only before it. The check gives an unpaired RTL register a free
-value and so reports `product[23]`, which reads it. The help of the check
-leaves power-up state unjudged, and nothing was retimed, so a `[[retimed]]`
-entry would misdescribe it. The item stays open as a 'tool:' row in
-signoff/pending, and `make check-constant-registers` stands in: it proves on
-the RTL with Yosys `sat` that the register is 1 from the first clock edge
-on, and fails on `sum_row[22]`, which is not constant.
+loads 1 for every operand, since only the sign offset reaches it, so Yosys
+(`opt_dff`) replaces the register by the constant. The RTL register holds 1
+from the first clock edge on. The check gives an unpaired RTL register a
+free value and so reported `product[23]`, which reads it.
+
+On the closure pass this was left as a 'tool:' row, on the reading that
+nothing was retimed. signoff 1.6d gives the same five registers on the
+closure block (`--only rtl --out build/signoff/rtl4`, 254 s) and says which
+setting serves::
+
+    note: 9 registers of the RTL have no partner: ..., u_covar.g_multiplier[0].u_mul.sum_row[23] and 4 more
+    note: every difference comes through those registers: rebuild if the RTL
+      changed; if synthesis moved or recoded them, keep their names or list
+      them in [[retimed]] (signoff help logic)
+
+Recoding a register as its constant next state is what happened, so the
+five `sum_row[23]` registers are listed under `[[retimed]]` in
+signoff/pcu.toml with that reason, and what they feed rests on the check's
+random runs. Keeping the registers by a synthesis setting would add five
+flops that hold a constant, and a rebuild from synthesis. With the entry
+(`--only rtl --out build/signoff/rtl5`, closure block, 505 s)::
+
+    PASS  rtl          7 of 7 items passed, 505 s
+      note: not a full proof: 61 of 43336 compare points rest on 20000 random
+        cycles (u_covar.g_multiplier[0].u_mul.product[23], ... and 58 more)
+      note: nothing fails under the pending row pcu:rtl in signoff 1.6d:
+        remove the row if its fault is mended
+
+The pending row is removed. `make check-constant-registers` stays in CI and
+`make signoff`: it proves on the RTL with Yosys `sat` that the register is 1
+from the first clock edge on, and fails on `sum_row[22]`, which is not
+constant.
 
 Not checked here: the four rsqrt `sum_row` bits that synthesis removes in
-the same way, which cause no failing point.
+the same way, which cause no failing point and are not listed.
