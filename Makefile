@@ -75,7 +75,10 @@ $(STAMPS)/eco: $(STAMPS)/route FORCE
 	$(call write_stamp, cat $< flow/eco_extract.tcl flow/eco.tcl flow/clock_ctrl_trim.tcl; \
 	  $(call config_section,engineering change,finish))
 
-$(STAMPS)/final: $(STAMPS)/eco FORCE
+$(STAMPS)/eco_route: $(STAMPS)/eco FORCE
+	$(call write_stamp, cat $< flow/eco_route.tcl)
+
+$(STAMPS)/final: $(STAMPS)/eco_route FORCE
 	$(call write_stamp, cat $<; $(finish_section))
 
 # Stages
@@ -106,12 +109,16 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt $(RESULTS)/4_cts.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The change stage writes the eco variant's 6_1_fill.odb, from which the
-# finishing stage reports, extracts and streams out.
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
+# The change stage writes the eco variant's 6_0_eco.odb, its routing stage
+# 6_1_fill.odb, from which the finishing stage reports, extracts and streams
+# out.
+$(ECO_RESULTS)/6_0_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	@mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_extract
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route $(ECO_RESULTS)/6_0_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_route
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

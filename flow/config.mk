@@ -103,15 +103,17 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Setup may fall to the margin (ps) while SLVT cells are swapped to LVT. The
 # repair with new wires aims at the same setup margin, a hold margin (ps) and
 # a slew and capacitance margin (percent), which cover the nets that it
-# changes until the finishing stage extracts them. Its detailed route needs
-# about the memory of the routing stage, so it runs only with ECO_NEW_WIRES.
+# changes until the finishing stage extracts them. Cells are added only with
+# ECO_NEW_WIRES. Its detailed route runs in a session of its own
+# (flow/eco_route.tcl) along every net's guides, and needs about the time
+# and memory of the routing stage.
 export ECO_SLVT_SHARE = 24.5
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_ROUTE_ITERATIONS = 20
-export ECO_NEW_WIRES = 0
+export ECO_NEW_WIRES = 1
 
 # finish
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,7 +1,8 @@
 # Engineering change on the routed block
 #
-# Reads 5_route.odb and writes 6_1_fill.odb of the eco variant, which the
-# finishing stage then reports and streams out.
+# Reads 5_route.odb and writes 6_0_eco.odb of the eco variant, which
+# flow/eco_route.tcl routes where nets changed and writes as 6_1_fill.odb
+# for the finishing stage to report and stream out.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -370,28 +371,15 @@ if {$repair && $::env(ECO_NEW_WIRES)} {
   }
   utl::info FLW 932 "[dict size $touched] nets changed, $destroyed routed nets taken up."
 
-  # Route the changed nets
-  # The router takes up and routes again every net that has guides, so only
-  # the changed nets keep theirs.
+  # Hand the routing to flow/eco_route.tcl
+  # Every net keeps its guides. Routing only the changed nets, with the
+  # other guides cleared, left 247 markers after 20 iterations on the
+  # closure block, all between 1.3 and 65 um from a new cell and most of
+  # them between nets that the change did not touch. The router's workers
+  # take up every net in their windows, and a net without guides has no
+  # corridor to be routed again in.
   global_route -end_incremental
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]]} {
-      $net clearGuides
-    }
-  }
-  set route_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  detailed_route {*}$route_args
-  set iterations 0
-  while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr iterations
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  utl::info FLW 933 "Repair with new wires took [expr {[clock seconds] - $start_time}] s."
-  report_state "After routing, new wires estimated"
+  utl::info FLW 933 "Repair with new wires took [expr {[clock seconds] - $start_time}] s before routing."
 }
 
 # Hold the SLVT share after the repair
@@ -404,6 +392,8 @@ report_tns
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 
-# Write the changed database for the finishing stage
-orfs_write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
+# Write the changed database for the routing of the change
+# flow/eco_route.tcl routes it in a session of its own, without the timer's
+# memory, and writes 6_1_fill.odb for the finishing stage.
+orfs_write_db $::env(ECO_RESULTS_DIR)/6_0_eco.odb
+orfs_write_sdc $::env(ECO_RESULTS_DIR)/6_0_eco.sdc

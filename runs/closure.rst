@@ -54,8 +54,8 @@ routing            2 M4 spacing markers                 0 (router)
 outline            184.464 x 257.040 um, 1.393          183.600 x 257.040 um, 1.400 (check-floorplan)
 =================  ===================================  ==========================================
 
-Open
-----
+Hold at the head of chain 5
+---------------------------
 
 Hold at the head of chain 5. Its first flop is in the control domain, whose
 clock reaches it at 294.1 ps at SS, while the input budget of scan_in counts
@@ -67,11 +67,13 @@ ps, and the path needs about 20 ps more::
       35.94  284.88 v scan_in_buffer_5/Y (BUFx2_ASAP7_75t_R)
              -20.06   slack (VIOLATED)
 
-The change stage adds no cell without an incremental detailed route, which
-takes about the memory of the full route, so this was not repaired. The fix
-is at the chain head: begin each chain in the core domain, or give the
-scan_in buffer of a chain that begins in the control domain a delay cell,
-in the stitching script, so that the hold repair after the tree sees it.
+The control clock trim of the change stage, which moves the control clock
+later on routed parasitics, takes this path from -12.3 to -20.1 ps, after
+the hold repair of the tree and global route stages has run. A fix at the
+chain head in the stitching script (begin each chain in the core domain, or
+a delay cell on the scan_in buffer of a chain that begins in the control
+domain) needs a new pass from placement; the repair below fixes it on the
+routed block.
 
 Repair with new wires
 ---------------------
@@ -91,6 +93,51 @@ twentieth::
 
 The markers (115 end-of-line keep-out, 97 metal spacing, 17 end-of-line
 spacing, 15 shorts, 3 cut spacing) make that database unfit for sign-off, so
-it was not finished and the flow settings keep ECO_NEW_WIRES at 0. Holding
-the untouched nets while only the changed ones are routed, as special nets in
-a scratch session, is the next method to try.
+it was not finished. The markers lay between 1.3 and 65 um from a new cell
+(median 15 um), most of them between nets that the change did not touch.
+That run cleared the guides of every untouched net, so that only the changed
+nets would be routed; the router's workers take up every net in their
+windows, and a net without guides had no corridor to be routed again in.
+
+Change stage with new wires (eco pass)
+--------------------------------------
+
+The change stage now keeps every net's guides and takes up only the wires of
+the changed nets, and its detailed route runs in a session of its own
+(flow/eco_route.tcl), without the timer's memory. `make final NUM_CORES=6`
+on the closure pass's routed database (flow commit of this record, RTL
+9c1e397), then `signoff run --only slack,clocks,electrical --out
+build/signoff/eco_timing`:
+
+=====================  ===========================================================
+step                   result
+=====================  ===========================================================
+change stage, 6 min    control clock trim (hold -12.3 to -20.1 ps, flow), SLVT
+                       28.09% to 23.79%; 2 slew buffers and 37 hold buffers, hold
+                       +8.02 ps and setup +31.8 ps with the changed nets estimated;
+                       78 nets changed, 39 routed nets taken up
+detailed route, 44 min markers 235, 122, 117, 0 in four iterations, 0 antenna
+                       violations, 39.8 GB peak on 6 threads
+finishing, 8 min       6_final.odb, .v, .spef, .gds; flow setup +31.4 ps, hold
+                       +3.2 ps (fast corner, a basis memory write data pin)
+=====================  ===========================================================
+
+Sign-off timing on the result (build/signoff/eco_timing), worst over the
+report of each mode and corner:
+
+=====  ==========  ==========  ==========
+mode   corner      setup, ps   hold, ps
+=====  ==========  ==========  ==========
+func   SS          +31.4       +22.6
+func   TT          +155.5      +14.0
+func   FF          +201.3      +7.4
+shift  SS          +460.0      +20.4
+shift  TT          +464.1      +14.0
+shift  FF          +465.9      +7.4
+=====  ==========  ==========  ==========
+
+The scan_in[5] path that failed by 19.4 ps now runs through two hold
+buffers (hold16882 before the port buffer, hold16883 after it), and its
+slack is at least the worst of its mode: +20.4 ps in shift at SS, where
+scan_in[4] is the worst path. The fb_in_valid path at FF passes. slack and
+electrical pass with every item.
