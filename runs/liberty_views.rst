@@ -145,5 +145,20 @@ are scalars timed at zero input slew. A 50 ps slew at the inputs moves the
 block's setup and hold by 15.7 to 17.2 ps at SS, which the view does not
 follow and the check, with both sides at zero slew, does not see. Nor does
 it see the missing derate on those arcs under a derated top. The output
-slews of the views are not compared. The rebuilt block with a register on
-every output has not been checked yet.
+slews of the views are not compared.
+
+On the final block
+------------------
+
+`make check-liberty-views NUM_CORES=4` on the eco pass's 6_final.odb (the
+closure rebuild with a register on every output, after the change stage with
+new wires; runs/closure.rst), each corner written in a session of its own::
+
+    Compared 1440 figures at the slow corner, largest difference +0.2 ps (clock-to-output-min csr_rdata[14] fall)
+    Compared 1440 figures at the typical corner, largest difference -0.1 ps (clock-to-output-min csr_rdata[12] fall)
+    Compared 1440 figures at the fast corner, largest difference -0.1 ps (clock-to-output-min csr_rdata[15] fall)
+    PASS: every port arc of the late and early views at slow typical fast is within 10 ps of the routed block
+
+The block side held the clock latency of clk_core from 158.7 to 221.5 ps and
+of clk_ctrl from 151.4 to 165.7 ps at SS, with no derate and no driver. The
+limits in the section above still apply.
