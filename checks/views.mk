@@ -171,7 +171,9 @@ check-views-fault: $(VIEWS_DIR)/pcu.lef signoff/power_sources.toml $(VIEWS_DIR)/
 	    > $(VIEWS_CHECK)/fault/netlist.log 2>&1; then echo "FAIL: the netlist check passed the damaged netlist"; exit 1; fi
 	@grep "^FAIL" $(VIEWS_CHECK)/fault/netlist.log
 	@$(call views_caught,$(VIEWS_CHECK)/fault/netlist.log,"^FAIL ports: .*irq input","the turned irq")
-	@$(call views_caught,$(VIEWS_CHECK)/fault/netlist.log,"^FAIL cells: .*BUFx4_ASAP7_75t_L 9 of 10","the dropped cell")
+	@# The dropped cell is a BUFx4 of the control clock's delay chain, whose
+	@# threshold the change stage's trim sets, so any flavour matches.
+	@$(call views_caught,$(VIEWS_CHECK)/fault/netlist.log,"^FAIL cells: .* 1 masters differ {BUFx4_ASAP7_75t_[A-Z]* ","the dropped cell")
 	@echo "Damaging the SPEF"
 	@python3 tests/cases/views_spef_fault.py $(VIEWS_DIR)/pcu.spef $(VIEWS_CHECK)/fault/pcu.spef
 	@if $(call views_spef,slow,$(VIEWS_CHECK)/fault/pcu.spef) > $(VIEWS_CHECK)/fault/spef.log; then \

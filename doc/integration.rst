@@ -8,9 +8,10 @@ exactly one register, so the stream crosses the row by abutment without a
 wire of the chip's own. Each instance has its own AXI4-Lite port, result
 stream, clocks, resets and scan chains, all on its north and south edges.
 
-The block is not signed off yet (see the README). Every figure below comes
-from the closure pass (runs/closure.rst), made from RTL 9c1e397 at
-LANES = 3, except where a line names the first full pass. The IR drop rests
+The block is signed off as release 1.0 (see the README). Every figure below
+comes from the release run of `make signoff` on the eco pass's database
+(runs/closure.rst, runs/release.rst), made from RTL 9c1e397 at LANES = 3,
+except where a line names another run. The IR drop rests
 on the memories' assumed power and every memory path on the memories'
 typical-only timing views, so those figures are estimates.
 
@@ -45,9 +46,9 @@ hold uncertainty.
    * - row pitch
      - 183.600 um
    * - forwarded stream setup, SS and FF
-     - +424.6 ps, +658.8 ps
+     - +417.1 ps, +645.1 ps
    * - forwarded stream hold, SS and FF
-     - +138.9 ps, +66.2 ps
+     - +138.6 ps, +66.0 ps
 
 Take the row pitch from the LEF's SIZE.
 
@@ -123,32 +124,32 @@ arrival at TT, where the check does not run.
      - Earliest to latest sink (ps)
    * - `clk_core`
      - SS
-     - 271.5
-     - 248.8 to 310.0
+     - 271.9
+     - 249.2 to 310.1
    * - `clk_core`
      - TT
      - 214.3
      - not measured
    * - `clk_core`
      - FF
-     - 185.1
-     - 166.8 to 219.2
+     - 185.4
+     - 167.6 to 219.8
    * - `clk_ctrl`
      - SS
-     - 276.1
-     - 270.1 to 279.0
+     - 274.8
+     - 268.8 to 277.7
    * - `clk_ctrl`
      - TT
      - 226.7
      - not measured
    * - `clk_ctrl`
      - FF
-     - 165.9
-     - 159.7 to 168.9
+     - 165.1
+     - 159.0 to 168.2
 
 Each memory clock pin has a buffer of its own and arrives with the
 registers. The control clock's root chain is trimmed at SS, so `clk_ctrl`
-arrives 4.6 ps after `clk_core` there and 19 ps before it at FF. The TT
+arrives 2.9 ps after `clk_core` there and 20.3 ps before it at FF. The TT
 figures are from the first full pass's sign-off run.
 
 Resets
@@ -272,9 +273,11 @@ port the budget that the project's SDC gives.
 
 For flat timing of the row, read `pcu.spef` once for each instance with
 `read_spef -path`. Hold inside an instance can read a few ps worse there
-than in the block alone. The Liberty views do not yet match the routed
-block within the 10 ps of the specification (see the README), so judge
-hold across the joints by flat timing until they do.
+than in the block alone. The Liberty views match the routed block within
+0.2 ps at SS, TT and FF (check-liberty-views), each corner written in a
+session of its own. Their setup and hold arcs are scalars timed at zero
+input slew and are not derated (runs/liberty_views.rst), so leave margin for
+that or judge the joints by flat timing.
 
 Pins
 ----
@@ -282,7 +285,7 @@ Pins
 `pcu_pins.csv` is written by flow/views_pins.tcl from the routed database
 and the resolved constraints. Offsets count from the die's south-west
 corner along the pin's edge. The table below is the grouped table that the
-same script writes (pcu_pins.rst), from the first full pass.
+same script writes (pcu_pins.rst), from the release database.
 
 Delays are the input or output delay of the functional mode outside the
 block, counted from the mean clock arrival. For the resets they are the
@@ -294,28 +297,28 @@ Pins                 Dir  Edge   Layer  Offset (um)         Clock     Delay max,
 ===================  ===  =====  =====  ==================  ========  ===================
 `clk_core`           in   north  M5     64.476              clk_core
 `clk_ctrl`           in   north  M5     64.860              clk_ctrl
-`csr_araddr[11:0]`   in   north  M5     126.492 to 132.828  clk_ctrl  753, 0
-`csr_arready`        out  north  M5     133.404             clk_ctrl  753, 0
-`csr_arvalid`        in   north  M5     133.980             clk_ctrl  753, 0
-`csr_awaddr[11:0]`   in   north  M5     94.236 to 100.572   clk_ctrl  753, 0
-`csr_awready`        out  north  M5     101.148             clk_ctrl  753, 0
-`csr_awvalid`        in   north  M5     101.724             clk_ctrl  753, 0
-`csr_bready`         in   north  M5     124.188             clk_ctrl  753, 0
-`csr_bresp[1:0]`     out  north  M5     124.764 to 125.340  clk_ctrl  753, 0
-`csr_bvalid`         out  north  M5     125.916             clk_ctrl  753, 0
-`csr_rdata[31:0]`    out  north  M5     134.556 to 152.412  clk_ctrl  753, 0
-`csr_rready`         in   north  M5     152.988             clk_ctrl  753, 0
-`csr_rresp[1:0]`     out  north  M5     153.564 to 154.140  clk_ctrl  753, 0
-`csr_rvalid`         out  north  M5     154.716             clk_ctrl  753, 0
-`csr_wdata[31:0]`    in   north  M5     102.300 to 120.156  clk_ctrl  753, 0
-`csr_wready`         out  north  M5     120.732             clk_ctrl  753, 0
-`csr_wstrb[3:0]`     in   north  M5     121.308 to 123.036  clk_ctrl  753, 0
-`csr_wvalid`         in   north  M5     123.612             clk_ctrl  753, 0
-`fb_in_data[63:0]`   in   west   M4     122.604 to 134.700  clk_core  423, 0
-`fb_in_valid`        in   west   M4     122.412             clk_core  423, 0
-`fb_out_data[63:0]`  out  east   M4     122.604 to 134.700  clk_core  517, 0
-`fb_out_valid`       out  east   M4     122.412             clk_core  517, 0
-`irq`                out  north  M5     155.292             clk_ctrl  753, 0
+`csr_araddr[11:0]`   in   north  M5     126.060 to 132.396  clk_ctrl  753, 0
+`csr_arready`        out  north  M5     132.972             clk_ctrl  753, 0
+`csr_arvalid`        in   north  M5     133.548             clk_ctrl  753, 0
+`csr_awaddr[11:0]`   in   north  M5     93.804 to 100.140   clk_ctrl  753, 0
+`csr_awready`        out  north  M5     100.716             clk_ctrl  753, 0
+`csr_awvalid`        in   north  M5     101.292             clk_ctrl  753, 0
+`csr_bready`         in   north  M5     123.756             clk_ctrl  753, 0
+`csr_bresp[1:0]`     out  north  M5     124.332 to 124.908  clk_ctrl  753, 0
+`csr_bvalid`         out  north  M5     125.484             clk_ctrl  753, 0
+`csr_rdata[31:0]`    out  north  M5     134.124 to 151.980  clk_ctrl  753, 0
+`csr_rready`         in   north  M5     152.556             clk_ctrl  753, 0
+`csr_rresp[1:0]`     out  north  M5     153.132 to 153.708  clk_ctrl  753, 0
+`csr_rvalid`         out  north  M5     154.284             clk_ctrl  753, 0
+`csr_wdata[31:0]`    in   north  M5     101.868 to 119.724  clk_ctrl  753, 0
+`csr_wready`         out  north  M5     120.300             clk_ctrl  753, 0
+`csr_wstrb[3:0]`     in   north  M5     120.876 to 122.604  clk_ctrl  753, 0
+`csr_wvalid`         in   north  M5     123.180             clk_ctrl  753, 0
+`fb_in_data[63:0]`   in   west   M4     122.556 to 134.652  clk_core  423, 0
+`fb_in_valid`        in   west   M4     122.364             clk_core  423, 0
+`fb_out_data[63:0]`  out  east   M4     122.556 to 134.652  clk_core  517, 0
+`fb_out_valid`       out  east   M4     122.364             clk_core  517, 0
+`irq`                out  north  M5     154.860             clk_ctrl  753, 0
 `res_tdata[127:0]`   out  south  M5     4.188 to 40.764     clk_core  471, 0
 `res_tlast`          out  south  M5     43.932              clk_core  471, 0
 `res_tready`         in   south  M5     44.508              clk_core  471, 0

@@ -1,0 +1,101 @@
+Release run
+===========
+
+Release 1.0 is signed off by one `make signoff` from a clean checkout, which
+builds the block to GDS (the change stage included), runs `signoff run` with
+--record and every own check with its fault case, and ends with a summary.
+
+First release run, commit 5fe494f
+---------------------------------
+
+`git clone` of 5fe494f into a folder of its own, build/ linked to the cache
+of stage databases, then `make signoff NUM_CORES=6` (17:10 to 19:04 UTC).
+Every input stamp (a content hash of what a stage reads) matched, so the
+flow step redid no stage and its log is empty. The databases were made by
+`make final` from the same files: synthesis to detailed routing at flow
+commit 70270b6 from RTL 9c1e397, and the change stage at b757fd1
+(runs/closure.rst). That checkout had no locked limits beside it, so sign-off
+took the lock item as not applicable. The summary::
+
+    Sign-off summary of build/pcu
+    PASS   flow
+    PASS   signoff-run                      SIGNOFF PASS pcu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS   check-tables                     python3 rtl/gen_tables.py | cmp - rtl/pcu_tables_pkg.sv
+    PASS   check-reset-x                    PASS: no output is unknown in the 200 idle cycles after reset, payloads only while not valid
+    PASS   check-reset-x-fault              PASS: the reset check fails when the write response has no reset
+    PASS   check-lanes-range                PASS: segment_cycles x lanes is at most 49152 at LANES = 4, 5, 6
+    PASS   check-lanes-range-fault          PASS: the rate check fails when the limit is below the measured figure
+    PASS   check-survivors                  PASS: no run meets a trigger, and each of 4 forced triggers is caught
+    PASS   check-constant-registers         PASS: sum_row[23] of the 12 x 12 Booth multiplier is 1 from the first clock edge on
+    PASS   check-constant-registers-fault   PASS: the proof fails on sum_row[22], which is not constant
+    PASS   check-floorplan                  Floorplan check: 0 failures
+    PASS   check-floorplan-fault            PASS: the floorplan check fails on the damaged floorplan
+    PASS   check-chains                     PASS: 8 chains of 1747 to 1748 flops (0.06% apart), every scan flop on exactly one
+    PASS   check-chains-fault               PASS: the chain check fails on the faulty chains
+    PASS   check-scan-flush                 PASS: all 8 chains flush, 1747 to 1748 flops
+    PASS   check-scan-flush-fault           PASS: the flush fails on the broken chains
+    PASS   check-slvt                       PASS: SLVT is 23.780% of 139489 placed cells, within 25%
+    PASS   check-slvt-fault                 PASS: the SLVT check fails one cell above the limit and passes at it
+    PASS   check-clock-tree                 PASS: clk_core and clk_ctrl within 350 ps of insertion and 80 ps of skew at slow and fast
+    PASS   check-clock-tree-fault           PASS: the clock tree check fails on a memory clock pin behind ten buffers
+    PASS   check-abutment                   PASS: every fb_out_ pin meets its fb_in_ twin, and the forwarded stream meets setup and hold at slow and fast
+    PASS   check-abutment-fault             PASS: the abutment check fails on a moved pin and on a slow stream wire
+    PASS   check-liberty-views              PASS: every port arc of the late and early views at slow typical fast is within 10 ps of the routed block
+    PASS   check-liberty-views-fault        PASS: the Liberty view check fails on a late and an early view with one arc moved by 20 ps
+    PASS   views                            -rw-r--r-- 1 root root      1834 Dec 23 18:31 build/pcu/views/pcu_view_top.v
+    PASS   check-views                      PASS: every hand-off view reads back and matches the routed block
+    FAIL   check-views-fault                make[1]: *** [checks/views.mk:169: check-views-fault] Error 1
+    Open items in signoff/pending:
+    FAIL: 1 steps did not pass, the design is not signed off
+
+The failed step is the fault case of the view checks. The netlist check
+caught the dropped cell (`FAIL cells: 139495 cells, 139496 expected, 1
+masters differ {BUFx4_ASAP7_75t_R 2 of 3}`), but the fault case expected the
+master `BUFx4_ASAP7_75t_L 9 of 10` of the first pass, and the change stage's
+control clock trim had set that cell to RVT. The expectation now accepts the
+BUFx4 of any threshold; `make check-views-fault` then passed on the same
+views.
+
+Sign-off with the lock, commit 5fe494f
+--------------------------------------
+
+`signoff run signoff/pcu.toml -D build=build/pcu --out
+build/pcu/signoff/release_lock -j 4 --record` from a checkout of 5fe494f
+beside the locked limits, on the same database. It wrote runs/signoff.csv::
+
+    signoff 1.6d: pcu (block, asap7); logs in /var/cache/pcu/build/pcu/signoff/release_lock
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  grid         7 of 7 items passed, 108 s
+    PASS  crossings    4 of 4 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 316 s
+    PASS  lvs          7 of 7 items passed, 372 s
+    PASS  macros       11 of 11 items passed, 539 s
+    PASS  bench        14 of 14 items passed, 668 s
+    PASS  coverage     8 of 8 items passed, 694 s
+    PASS  power        4 of 4 items passed, 1176 s
+    PASS  parasitics   3 of 3 items passed, 1277 s
+    PASS  electrical   13 of 13 items passed, 1277 s
+    PASS  slack        42 of 42 items passed, 1280 s
+    PASS  corners      11 of 11 items passed, 1280 s
+    PASS  exceptions   3 of 3 items passed, 1708 s
+    PASS  constrained  19 of 19 items passed, 1708 s
+    PASS  clocks       13 of 13 items passed, 1708 s
+    PASS  sdc          21 of 21 items passed, 1708 s
+    PASS  ir           2 of 2 items passed, 2058 s
+    PASS  routing      6 of 6 items passed, 2253 s
+    PASS  gatesim      20 of 20 items passed, 2320 s
+    PASS  rtl          7 of 7 items passed, 2567 s
+    PASS  drc          3 of 3 items passed, 2867 s
+    PASS  mutants      2 of 2 items passed, 2937 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

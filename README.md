@@ -11,18 +11,26 @@ a Wi-Fi 7 access-point chip, one per 80 MHz segment.
 
 ![Routed layout](runs/pcu_routed.png)
 
-The picture is the routed block after the change stage, drawn by
-flow/layout_picture.tcl from the closure pass (runs/closure.rst). The
-user memories are in the north-west, the basis memories along the south
-edge.
+The picture is the final routed block, drawn by flow/layout_picture.tcl from
+the eco pass's 6_final.odb (runs/closure.rst). The memories are the dark
+blocks along the edges, the stream pins the marks on the west and east
+edges.
 
-The design is **not signed off**. The closure pass (runs/closure.rst) was
-rebuilt from synthesis to GDS with every change of the closure at once and
-signed off in 26 of its checks, drc, lvs, routing, clocks, electrical,
-equiv, gatesim, mutants, power and IR drop among them (runs/signoff_closure.txt).
-Hold misses by 19.4 ps at the head of scan chain 5 and by 0.6 ps at FF on
-one input port, and sign-off's rtl check stays open on a fault of the check
-itself (a 'tool:' row).
+## Release 1.0
+
+The design signs off: `signoff run` gives **SIGNOFF PASS pcu: 28 passed**
+with the lock compared, on the eco pass's database at commit 5fe494f
+(runs/release.rst). The first release run, `make signoff NUM_CORES=6` from
+a clean checkout of 5fe494f, passed every step but one: the fault case of
+the view checks expected the master of a cell that the change stage had
+swapped to another threshold, while the check itself caught the fault. Its
+expectation is mended, and release 1.0 is made by a second `make signoff`
+from a clean checkout of the commit that mends it; until runs/release.rst
+records that run, release 1.0 is not made. The checkout's build/ is linked
+to the cache of stage databases, whose input stamps (content hashes) match,
+so its flow step redoes no stage; the databases were made by `make final`
+from the same files, synthesis to routing at flow commit 70270b6 and the
+change stage at b757fd1 (runs/closure.rst).
 
 ## RTL freeze
 
@@ -35,46 +43,45 @@ utilization then, now a die of 183.600 x 257.040 um (1.400, core 179.280 x
 
 ## Targets and results
 
-Figures come from the closure pass (runs/closure.rst): `make BUILD=build/pcu
-final` at flow commit 70270b6 from RTL 9c1e397, the own checks on its final
-database, and `signoff run signoff/pcu.toml -D build=build/pcu --out
-build/signoff/closure` (runs/signoff_closure.txt, SIGNOFF FAIL: 26 passed,
-open rtl and slack, and record failed because the run was not recorded).
-Rows marked "flow" are the flow's own timing with the slow and fast corners
+Figures come from the first release run at 5fe494f (runs/release.rst)
+unless a row says otherwise. The rows
+marked "flow" are the flow's own timing with the slow and fast corners
 loaded.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, func SS/TT/FF | slack >= 0 | met at SS, TT and FF (+25.6 ps in the flow at SS) | signoff slack | met |
-| hold, both modes | slack >= 0 | -19.4 ps SS, -9.8 ps TT at scan_in[5] into chain 5's first flop, a control register; -0.6 ps FF at fb_in_valid into its port register | signoff slack | open |
-| placed cells | about 50,000 (first estimate) | 139,450 placed cells; 137,454 at synthesis, 2.8 times the estimate (doc/spec.rst, Planned size) | check-slvt, synthesis report | explained, not padded or cut |
-| SLVT share | at most 25% | 23.79% | check-slvt | met |
-| outline | die 1.4, 47,100 to 47,700 um2 | 183.600 x 257.040 um, 1.4000, 47,192.5 um2 | check-floorplan | met |
+| setup, func SS/TT/FF | slack >= 0 | +31.4 ps SS, +155.5 ps TT, +201.3 ps FF | signoff slack | met |
+| hold, both modes | slack >= 0 | +7.4 ps (FF), +14.0 ps (TT), +20.4 ps (SS, shift) | signoff slack | met |
+| placed cells | about 50,000 (first estimate) | 139,489 placed cells; 137,454 at synthesis, 2.8 times the estimate (doc/spec.rst, Planned size) | check-slvt, synthesis report | explained, not padded or cut |
+| SLVT share | at most 25% | 23.78% | check-slvt | met |
+| outline | die 1.4, 47,100 to 47,700 um2 | 183.600 x 257.040 um, 1.4000, 47,193 um2 | check-floorplan, signoff goals | met |
 | utilization | 53% at placement, at most 70% after the tree | 53.6% after the scan swap, 54.69% routed | check-floorplan | met |
-| scan chains | 8, within 5% | 1,747 to 1,748 flops, every scan flop on one chain, each port buffered | check-chains | met |
-| clock insertion | at most 350 ps | clk_core 310.0 ps, clk_ctrl 279.0 ps (SS, routed) | check-clock-tree | met |
-| clock skew | at most 80 ps, memory pins included | 61.2 ps SS, 52.4 ps FF | check-clock-tree | met |
-| control clock | in phase with the core clock | mean 4.6 ps after the core clock's (SS) | check-clock-tree | met |
+| scan chains | 8, within 5% | 1,747 to 1,748 flops, every scan flop on one chain, all 8 flush | check-chains, check-scan-flush | met |
+| clock insertion | at most 350 ps | clk_core 310.1 ps, clk_ctrl 277.7 ps (SS, routed) | check-clock-tree | met |
+| clock skew | at most 80 ps, memory pins included | clk_core 60.9 ps SS, 52.2 ps FF | check-clock-tree | met |
+| control clock | in phase with the core clock | mean 2.9 ps after the core clock's (SS) | check-clock-tree | met |
 | signal slew, capacitance, clock slew | Liberty limits, 60 ps clock slew at TT | no violation | signoff electrical, clocks | met |
 | routing, DRC, LVS | clean | clean | signoff routing, drc, lvs | met |
 | IR drop, power | 2% per rail | within 2% at 94.4 mW | signoff ir, power | met |
 | equivalence, gate simulation | proved, passes | proved, passes | signoff equiv, gatesim | met |
-| abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +424.6/+658.8 ps, hold +138.9/+66.2 ps (SS/FF) | check-abutment | met |
-| netlist against RTL | proved | 5 registers (product[23] of the 12 x 12 multipliers), a fault of the check | signoff rtl, check-constant-registers | tool row |
-| sustained rate | segment_cycles x lanes <= 49,152 at LANES 3 to 6 | 49,146, 49,148, 49,145, 49,152 | signoff bench, check-lanes-range | met |
+| netlist against RTL | proved | 7 of 7 items; 61 of 43,336 points rest on random cycles | signoff rtl | met |
+| abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +417.1/+645.1 ps, hold +138.6/+66.0 ps (SS/FF) | check-abutment | met |
+| Liberty views | within 10 ps of the routed block | largest +0.2 ps SS, -0.1 ps TT, -0.1 ps FF | check-liberty-views | met |
+| hand-off views | built by make, read back, each check failing on a damaged view | GDS, LEF, Liberty at SS/TT/FF, netlists, SPEF, stand-alone SDC and pin map built and read back; the fault case passed after its expectation was mended | views, check-views, check-views-fault | met |
+| sustained rate | segment_cycles x lanes <= 49,152 at LANES 3 to 6 | 49,146 (LANES 3), 49,148, 49,145, 49,152 | signoff bench, check-lanes-range | met |
 | orthonormality | 16 LSB | worst 7.62 LSB (workload), 3.40 LSB (reset loading) | signoff bench | met |
 | testbench, coverage | every run passes, 90% | every run passes; 1,446 of 1,446 lines, 521 of 521 branches | signoff bench, coverage | met |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the 3 survivors are equivalent, with assertions | signoff mutants, check-survivors | met |
 | four-state reset | no unknown control output | none unknown in 200 cycles | check-reset-x | met |
 
-The first full pass's figures (RTL 85ca683) are in runs/first_pass.rst and
-runs/table.rst.
+The first full pass's figures (RTL 85ca683) are in runs/first_pass.rst, the
+closure pass's in runs/closure.rst, and one row a run in runs/table.rst.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| doc/ | specification (spec.rst), interface (interface.rst), design review (design_review.rst) |
+| doc/ | specification (spec.rst), interface (interface.rst), design review (design_review.rst), integration notes (integration.rst) |
 | rtl/ | SystemVerilog RTL, one module per file, and the table generator |
 | model/ | bit-exact reference model |
 | tb/ | self-checking testbench and simulation models of the kit cells and memories |
@@ -104,47 +111,47 @@ Icarus Verilog.
 | `make ci` | tables, function, the reset, rate, survivor and constant-register checks and their faults, ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
 
 The full sign-off run is `signoff run signoff/pcu.toml --out build/signoff/full`
-after `make final` (about 35 minutes on 6 jobs; the flow takes about two and
-a half hours, detailed routing 80 minutes and 41 GB on 6 threads). Pass `-D build=...`
-when the flow ran with another `BUILD`.
+after `make final` (about 30 minutes on 6 jobs). From synthesis the flow
+takes about three and a half hours: detailed routing 80 minutes and 41 GB
+on 6 threads, and the change stage's detailed route 44 minutes and 40 GB.
+Keep nothing large beside either. Pass `-D build=...` when the flow ran with
+another `BUILD`.
 
 ## Closed and open
 
-Closed in the closure pass: the rtl check's 1,172 unmatched registers and
-27 memory inputs (synthesis folded register arrays, runs/rtl_check.rst),
-clock insertion and skew with a buffer of its own at each memory clock pin,
-the control clock balanced with routed parasitics, the two M4 markers at the
-stacked memories, the slew misses (design repair after setup repair at
-global route, runs/electrical.rst), buffers on every scan port, the die's
-aspect, the rate at LANES 4 to 6, the reset LOADING, the three survivors
-shown equivalent, and the size explained.
+Closed: every target in the table. In the closure pass, the rtl check's
+1,172 unmatched registers and 27 memory inputs (synthesis folded register
+arrays, runs/rtl_check.rst), clock insertion and skew with a buffer of its
+own at each memory clock pin, the control clock balanced with routed
+parasitics, the two M4 markers at the stacked memories, the slew misses
+(runs/electrical.rst), buffers on every scan port, the die's aspect, the
+rate at LANES 4 to 6, the reset LOADING, the three survivors shown
+equivalent, and the size explained. In the eco pass, hold at the head of
+chain 5 and at fb_in_valid, by 37 hold buffers routed along every net's
+guides (runs/closure.rst); the rtl check's five constant registers, listed
+as recoded by synthesis (runs/rtl_check.rst); and the Liberty views on the
+final block (runs/liberty_views.rst). signoff/pending is empty.
 
-Open (each stands in signoff/pending with its figure):
+Open, and weaknesses that stand without a pending row:
 
-- Hold at the head of chain 5 misses by 19.4 ps at SS in sign-off, and
-  hold at FF by 0.6 ps from fb_in_valid into its new port register. The
-  chain begins in the control domain, whose clock reaches its first flop
-  about 46 ps after the core register that the scan_in budget counts from.
-  One repair with new cells on a copy (37 hold buffers, hold +8.0 ps in the
-  flow) routed to 247 markers that twenty iterations did not clear, in 88
-  minutes at 41.4 GB (runs/closure.rst), so it was not used. The fix belongs
-  in the stitching script (begin each chain in the core domain, or a delay
-  cell on that scan_in buffer) and a new pass, or in an ECO route that holds
-  the untouched nets.
-- Sign-off's rtl check reports product[23] of the five 12 x 12 Booth
-  multipliers, whose top sum bit synthesis removes as the constant 1. This
-  is the check's fault (it gives the removed RTL register a free start
-  value); `make check-constant-registers` proves the register is 1 from the
-  first clock edge on and stands in.
-- The Liberty views are written with early and late output arcs timed on
-  the block at seven loads (runs/liberty_views.rst). On the first pass's
-  block the check passed within 0.4 ps; on the closure block its result is
-  pending. The output arcs come from the same timer as the check's block
-  side, so for clock-to-output the check confirms the writing rather than an
-  independent model, and the setup and hold arcs are not derated.
+- The hold repair of the change stage follows from the control clock trim,
+  which runs after the last hold repair of the tree and global route
+  stages. Chain 5 begins in the control domain; beginning each chain in the
+  core domain in the stitching script would remove the cause in a new pass.
+- Memory paths rest on the kit's typical-only fakeram timing views, and
+  power and IR drop on the memories' assumed power, so those figures are
+  estimates (sign-off's notes).
+- The Liberty views' output arcs come from the same timer as the check's
+  block side, so for clock-to-output the check confirms the writing rather
+  than an independent model; their setup and hold arcs are scalars at zero
+  input slew and are not derated (runs/liberty_views.rst).
+- The rtl check rests 61 of 43,336 compare points, the five product[23]
+  bits among them, on random cycles rather than a proof;
+  `make check-constant-registers` proves that sum_row[23] is 1 from the
+  first clock edge on.
 - The coverage exclusions match whole lines, and Verilator counts three
   covered final `else` arms on the same lines, so those are left out too.
 - The four-state reset simulation runs on the RTL converted by Yosys, not on
   the gate netlist, whose reset logic four-state simulation cannot resolve.
-- The hand-off views (`make views`, `check-views`) were built and read back
-  from the first pass's database only. Release 1.0 is not made.
+- The release run reuses the stage databases through their content stamps
+  rather than rebuilding from synthesis in its checkout.
