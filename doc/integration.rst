@@ -9,7 +9,7 @@ wire of the chip's own. Each instance has its own AXI4-Lite port, result
 stream, clocks, resets and scan chains, all on its north and south edges.
 
 The block is signed off as release 1.0 (see the README). Every figure below
-comes from the release run of `make signoff` on the eco pass's database
+comes from the release runs of `make signoff` on the eco pass's database
 (runs/closure.rst, runs/release.rst), made from RTL 9c1e397 at LANES = 3,
 except where a line names another run. The IR drop rests
 on the memories' assumed power and every memory path on the memories'

@@ -99,3 +99,82 @@ beside the locked limits, on the same database. It wrote runs/signoff.csv::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release run, commit 72fe831
+-----------------------------
+
+`git clone` of 72fe831 into a folder beside the locked limits, build/ linked
+to the same cache, then `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` (19:08
+to 20:56 UTC). The input stamps matched again, so the flow step redid
+no stage. Sign-off compared the lock and wrote runs/signoff.csv, whose
+figures equal the first release run's. The summary::
+
+    Sign-off summary of build/pcu
+    PASS   flow
+    PASS   signoff-run                      SIGNOFF PASS pcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS   check-tables                     python3 rtl/gen_tables.py | cmp - rtl/pcu_tables_pkg.sv
+    PASS   check-reset-x                    PASS: no output is unknown in the 200 idle cycles after reset, payloads only while not valid
+    PASS   check-reset-x-fault              PASS: the reset check fails when the write response has no reset
+    PASS   check-lanes-range                PASS: segment_cycles x lanes is at most 49152 at LANES = 4, 5, 6
+    PASS   check-lanes-range-fault          PASS: the rate check fails when the limit is below the measured figure
+    PASS   check-survivors                  PASS: no run meets a trigger, and each of 4 forced triggers is caught
+    PASS   check-constant-registers         PASS: sum_row[23] of the 12 x 12 Booth multiplier is 1 from the first clock edge on
+    PASS   check-constant-registers-fault   PASS: the proof fails on sum_row[22], which is not constant
+    PASS   check-floorplan                  Floorplan check: 0 failures
+    PASS   check-floorplan-fault            PASS: the floorplan check fails on the damaged floorplan
+    PASS   check-chains                     PASS: 8 chains of 1747 to 1748 flops (0.06% apart), every scan flop on exactly one
+    PASS   check-chains-fault               PASS: the chain check fails on the faulty chains
+    PASS   check-scan-flush                 PASS: all 8 chains flush, 1747 to 1748 flops
+    PASS   check-scan-flush-fault           PASS: the flush fails on the broken chains
+    PASS   check-slvt                       PASS: SLVT is 23.780% of 139489 placed cells, within 25%
+    PASS   check-slvt-fault                 PASS: the SLVT check fails one cell above the limit and passes at it
+    PASS   check-clock-tree                 PASS: clk_core and clk_ctrl within 350 ps of insertion and 80 ps of skew at slow and fast
+    PASS   check-clock-tree-fault           PASS: the clock tree check fails on a memory clock pin behind ten buffers
+    PASS   check-abutment                   PASS: every fb_out_ pin meets its fb_in_ twin, and the forwarded stream meets setup and hold at slow and fast
+    PASS   check-abutment-fault             PASS: the abutment check fails on a moved pin and on a slow stream wire
+    PASS   check-liberty-views              PASS: every port arc of the late and early views at slow typical fast is within 10 ps of the routed block
+    PASS   check-liberty-views-fault        PASS: the Liberty view check fails on a late and an early view with one arc moved by 20 ps
+    PASS   views                            -rw-r--r-- 1 root root      1834 Dec 23 20:22 build/pcu/views/pcu_view_top.v
+    PASS   check-views                      PASS: every hand-off view reads back and matches the routed block
+    PASS   check-views-fault                PASS: every view check fails on its damaged view
+    Open items in signoff/pending:
+    PASS: SIGNOFF PASS and every own check passed
+
+Sign-off's lines of that run::
+
+    signoff 1.6d: pcu (block, asap7); logs in /var/cache/pcu/build/pcu/signoff/full
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 81 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  bench        14 of 14 items passed, 92 s
+    PASS  grid         7 of 7 items passed, 95 s
+    PASS  coverage     8 of 8 items passed, 180 s
+    PASS  equiv        6 of 6 items passed, 230 s
+    PASS  crossings    4 of 4 items passed, 408 s
+    PASS  lvs          7 of 7 items passed, 443 s
+    PASS  electrical   13 of 13 items passed, 447 s
+    PASS  parasitics   3 of 3 items passed, 449 s
+    PASS  slack        42 of 42 items passed, 453 s
+    PASS  corners      11 of 11 items passed, 453 s
+    PASS  macros       11 of 11 items passed, 648 s
+    PASS  gatesim      20 of 20 items passed, 670 s
+    PASS  power        4 of 4 items passed, 724 s
+    PASS  exceptions   3 of 3 items passed, 822 s
+    PASS  constrained  19 of 19 items passed, 823 s
+    PASS  clocks       13 of 13 items passed, 823 s
+    PASS  sdc          21 of 21 items passed, 823 s
+    PASS  mutants      2 of 2 items passed, 1103 s
+    PASS  ir           2 of 2 items passed, 1180 s
+    PASS  drc          3 of 3 items passed, 1205 s
+    PASS  rtl          7 of 7 items passed, 1376 s
+    PASS  routing      6 of 6 items passed, 1434 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

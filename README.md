@@ -18,19 +18,17 @@ edges.
 
 ## Release 1.0
 
-The design signs off: `signoff run` gives **SIGNOFF PASS pcu: 28 passed**
-with the lock compared, on the eco pass's database at commit 5fe494f
-(runs/release.rst). The first release run, `make signoff NUM_CORES=6` from
-a clean checkout of 5fe494f, passed every step but one: the fault case of
-the view checks expected the master of a cell that the change stage had
-swapped to another threshold, while the check itself caught the fault. Its
-expectation is mended, and release 1.0 is made by a second `make signoff`
-from a clean checkout of the commit that mends it; until runs/release.rst
-records that run, release 1.0 is not made. The checkout's build/ is linked
-to the cache of stage databases, whose input stamps (content hashes) match,
-so its flow step redoes no stage; the databases were made by `make final`
+Release 1.0 is commit 72fe831, tagged v1.0 on the commit that records its
+run. `make signoff NUM_CORES=12 SIGNOFF_JOBS=10` from a clean checkout of
+72fe831 (runs/release.rst) gave **SIGNOFF PASS pcu: 28 passed**, the lock
+compared, and every own check and its fault case passed: "PASS: SIGNOFF
+PASS and every own check passed". The checkout's build/ was linked to the
+cache of stage databases, whose input stamps (content hashes) all matched,
+so its flow step redid no stage; the databases were made by `make final`
 from the same files, synthesis to routing at flow commit 70270b6 and the
-change stage at b757fd1 (runs/closure.rst).
+change stage at b757fd1 (runs/closure.rst). An earlier release run at
+5fe494f failed only the view checks' fault case, on an expectation that
+named a cell's old threshold (runs/release.rst).
 
 ## RTL freeze
 
@@ -43,8 +41,8 @@ utilization then, now a die of 183.600 x 257.040 um (1.400, core 179.280 x
 
 ## Targets and results
 
-Figures come from the first release run at 5fe494f (runs/release.rst)
-unless a row says otherwise. The rows
+Figures come from the release run at 72fe831 (runs/release.rst) unless a
+row says otherwise. The rows
 marked "flow" are the flow's own timing with the slow and fast corners
 loaded.
 
@@ -67,7 +65,7 @@ loaded.
 | netlist against RTL | proved | 7 of 7 items; 61 of 43,336 points rest on random cycles | signoff rtl | met |
 | abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +417.1/+645.1 ps, hold +138.6/+66.0 ps (SS/FF) | check-abutment | met |
 | Liberty views | within 10 ps of the routed block | largest +0.2 ps SS, -0.1 ps TT, -0.1 ps FF | check-liberty-views | met |
-| hand-off views | built by make, read back, each check failing on a damaged view | GDS, LEF, Liberty at SS/TT/FF, netlists, SPEF, stand-alone SDC and pin map built and read back; the fault case passed after its expectation was mended | views, check-views, check-views-fault | met |
+| hand-off views | built by make, read back, each check failing on a damaged view | GDS, LEF, Liberty at SS/TT/FF, netlists, SPEF, stand-alone SDC and pin map built and read back; each check fails on its damaged view | views, check-views, check-views-fault | met |
 | sustained rate | segment_cycles x lanes <= 49,152 at LANES 3 to 6 | 49,146 (LANES 3), 49,148, 49,145, 49,152 | signoff bench, check-lanes-range | met |
 | orthonormality | 16 LSB | worst 7.62 LSB (workload), 3.40 LSB (reset loading) | signoff bench | met |
 | testbench, coverage | every run passes, 90% | every run passes; 1,446 of 1,446 lines, 521 of 521 branches | signoff bench, coverage | met |
