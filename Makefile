@@ -2,6 +2,13 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES = 8
+
+# Thread counts of the flow's stages, pinned, since a stage's result depends
+# on them: synthesis to global route on 8 threads, detailed routing and every
+# stage after it on 6, which keeps detailed routing near 41 GB of the 48.
+# These are the counts that the release databases were made with.
+FLOW_THREADS = 8
+ROUTE_THREADS = 6
 BUILD ?= build/pcu
 RTL_DIR ?= rtl
 
@@ -17,6 +24,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_FLOW = $(ORFS) NUM_CORES=$(FLOW_THREADS)
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_THREADS)
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -86,43 +95,43 @@ $(STAMPS)/final: $(STAMPS)/eco_route FORCE
 # writes for kept modules, so the keyword is dropped from the mapped netlist,
 # where it has no meaning.
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
-	$(ORFS) do-yosys-canonicalize do-yosys
+	$(ORFS_FLOW) do-yosys-canonicalize do-yosys
 	sed -i -E 's/^(\s*(input|output|inout|wire|reg)) signed /\1 /' $(RESULTS)/1_2_yosys.v
-	$(ORFS) do-1_synth
+	$(ORFS_FLOW) do-1_synth
 	@grep "Chip area for top module" $(BUILD)/reports/asap7/pcu/base/synth_stat.txt || true
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/1_synth.odb
-	$(ORFS) do-floorplan
+	$(ORFS_FLOW) do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
-	$(ORFS) do-cts
+	$(ORFS_FLOW) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt
+	$(ORFS_FLOW) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The change stage writes the eco variant's 6_0_eco.odb, its routing stage
 # 6_1_fill.odb, from which the finishing stage reports, extracts and streams
 # out.
 $(ECO_RESULTS)/6_0_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	@mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_extract
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
+	$(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_extract.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_extract
+	$(ORFS_ROUTE) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route $(ECO_RESULTS)/6_0_eco.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_route
+	$(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_route.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_route
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Trial clock tree on the placed block, for example
 # make clock-tree-trial TRIAL_ARGS='-sink_clustering_enable -buf_list BUFx16f_ASAP7_75t_SL'
