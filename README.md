@@ -30,6 +30,21 @@ change stage at b757fd1 (runs/closure.rst). An earlier release run at
 5fe494f failed only the view checks' fault case, on an expectation that
 named a cell's old threshold (runs/release.rst).
 
+### Rebuild on a replaced machine
+
+The machine that made the release databases was replaced, and the stage
+databases went with it. `make final` from an empty build folder at
+ca4b4d6, which pins the flow's thread counts by stage as the release
+databases were made, gave the same synthesized netlist (137,454 cells) and
+a routable global route (setup +32.3 ps, hold +9.9 ps, no overflow, flow
+timing), but its clock tree stage came out differently, so its layout is
+not the release's. Detailed routing ended with 0 violations (3 h 14 min,
+40.9 GB on 6 threads), and the change stage read routed setup +28.1 ps and
+hold -6.7 ps before adding 55 hold buffers. Its detailed route, the
+finishing stage and `signoff run` were not completed in the session
+(runs/rebuild.rst). The release figures below hold for the release
+databases.
+
 ## RTL freeze
 
 The RTL was frozen at 85ca683 and changed once since, at 9c1e397, for the
@@ -110,9 +125,11 @@ Icarus Verilog.
 
 The full sign-off run is `signoff run signoff/pcu.toml --out build/signoff/full`
 after `make final` (about 30 minutes on 6 jobs). From synthesis the flow
-takes about three and a half hours: detailed routing 80 minutes and 41 GB
-on 6 threads, and the change stage's detailed route 44 minutes and 40 GB.
-Keep nothing large beside either. Pass `-D build=...` when the flow ran with
+took about three and a half hours on the machine of the release:
+detailed routing 80 minutes and 41 GB on 6 threads, and the change stage's
+detailed route 44 minutes and 40 GB. On the 2.0 GHz machine of the rebuild,
+the stages before detailed routing took 1 h 45 min and detailed routing
+3 h 14 min (runs/rebuild.rst). Keep nothing large beside either. Pass `-D build=...` when the flow ran with
 another `BUILD`.
 
 ## Closed and open
@@ -151,5 +168,11 @@ Open, and weaknesses that stand without a pending row:
   covered final `else` arms on the same lines, so those are left out too.
 - The four-state reset simulation runs on the RTL converted by Yosys, not on
   the gate netlist, whose reset logic four-state simulation cannot resolve.
-- The release run reuses the stage databases through their content stamps
-  rather than rebuilding from synthesis in its checkout.
+- The release run reused the stage databases through their content stamps
+  rather than rebuilding from synthesis in its checkout. A rebuild from an
+  empty build folder on a replaced machine (runs/rebuild.rst) gave the same
+  netlist but a different clock tree, and was not carried
+  to sign-off in its session; the flow is therefore not shown to reproduce
+  the release layout, only to rebuild one.
+- The flow's stages before ca4b4d6 took their thread count from NUM_CORES;
+  they are now pinned (8 to global route, 6 from detailed routing on).
