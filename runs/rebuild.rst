@@ -101,3 +101,7 @@ What this shows and what it does not
   release databases only. The change stage's detailed route, the finishing
   stage and `signoff run` on the result were not completed in the session,
   since detailed routing took 3 h 14 min here against 80 minutes before.
+  The change stage's detailed route started at 02:42 UTC and was in its
+  first iteration, with 17 GB, when this record was written at 03:10 UTC.
+- The tag v1.0 was not in the new checkout and was set again on the
+  release commit.
