@@ -15,3 +15,10 @@ set_multicycle_path 10 -setup -end -from $scan_controls -to [get_clocks clk_core
 set_multicycle_path 9 -hold -end -from $scan_controls -to [get_clocks clk_core]
 set_multicycle_path 5 -setup -end -from $scan_controls -to [get_clocks clk_ctrl]
 set_multicycle_path 4 -hold -end -from $scan_controls -to [get_clocks clk_ctrl]
+
+# The scan pins stand together on the north edge, up to 130 um from the
+# first flop of a chain. Global routing's estimate of that wire and of the
+# tree left a chain head 33 ps less hold slack at FF after routing than
+# before, so the flow repairs the hold of these paths 30 ps early. The
+# signed-off modes keep the budget of 0.
+set_input_delay {*}$core_clock -min -30 [get_ports {scan_in[*]}]

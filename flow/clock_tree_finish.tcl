@@ -85,25 +85,71 @@ set target [clock_mean_arrival clk_core]
 utl::info FLW 916 [format "clk_core registers from %.1f to %.1f ps, mean %.1f ps" \
   [lindex $register_arrivals 0] [lindex $register_arrivals end] $target]
 
-# Choose the feed of each memory buffer
+# Find the far leaves of the register tree
+# The tree builder draws its branch points towards the dense ungated
+# registers, so a leaf among sparse ones can hang over 100 um from its parent
+# and arrive over 100 ps after it. A leaf farther than CLOCK_LEAF_REACH from
+# its parent leaves that net and is fed like a memory buffer below.
+set reach $::env(CLOCK_LEAF_REACH)
+set far_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_([0-9]+)_clk_core_regs$} [$inst getName] -> index]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set parent [[$input getNet] getFirstOutput]
+  lassign [$input getAvgXY] ok x y
+  lassign [$parent getAvgXY] ok parent_x parent_y
+  set hop [expr {(abs($x - $parent_x) + abs($y - $parent_y)) / double($dbu)}]
+  if {$hop <= $reach} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [[$iterm getInst] getName]/CLK
+    }
+  }
+  utl::info FLW 923 [format "Leaf %s is %.1f um from its parent %s." [$inst getName] $hop [[$parent getInst] getName]]
+  $input disconnect
+  lappend far_leaves [list $inst clk_core $registers clkbuf_leaf_tap_$index]
+}
+utl::info FLW 924 "[llength $far_leaves] leaves are farther than $reach um from their parents."
+
+# Mean late arrival of a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Choose the feed of each memory buffer and far leaf
 # A feed is any net of the free tree. A tap buffer at the feed's pin nearest
-# the memory drives the wire to the memory buffer, so the feed itself sees
-# one more input and no long wire. The memory pin is predicted to arrive at
-# the feed's arrival, plus the wire's Elmore delay on M5 and an overhead for
-# both buffers that is measured after each round and corrected. The feed
-# nearest the register mean wins, where 20 um of wire counts as 1 ps, and
-# the best feed measured in any round is kept.
-set tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set quadratic 0.0016
+# the buffer drives the wire to it, so the feed itself sees one more input
+# and no long wire. The memory pin, or the mean of the leaf's registers, is
+# predicted to arrive at the feed's arrival, plus the wire's Elmore delay on
+# M5 and an overhead for both buffers that is measured after each round and
+# corrected. The feed nearest the register mean wins, where 20 um of wire
+# counts as 1 ps, and the best feed measured in any round is kept.
+set feed_entries $far_leaves
 foreach entry $memory_buffers {
   lassign $entry buffer root memory_pin
+  regsub {^clkbuf_memory_} [$buffer getName] {} index
+  lappend feed_entries [list $buffer $root [list $memory_pin] clkbuf_memory_tap_$index]
+}
+set tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set quadratic 0.0016
+foreach entry $feed_entries {
+  lassign $entry buffer root measured tap_name
   set name [$buffer getName]
   set overhead($name) 60.0
   set choice($name) ""
   set best_error($name) ""
-  regsub {^clkbuf_memory_} $name {} index
-  set tap($name) [odb::dbInst_create $block $tap_master clkbuf_memory_tap_$index]
-  set net [odb::dbNet_create $block clknet_memory_tap_$index]
+  set tap($name) [odb::dbInst_create $block $tap_master $tap_name]
+  regsub {^clkbuf_} $tap_name {clknet_} net_name
+  set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
   [$tap($name) findITerm Y] connect $net
   [$buffer findITerm A] connect $net
@@ -123,7 +169,7 @@ foreach entry $memory_buffers {
     lappend feeds($name) [list $net $arrival $distance $point]
   }
   if {[llength $feeds($name)] == 0} {
-    utl::error FLW 912 "No buffered net of $root found to feed $memory_pin."
+    utl::error FLW 912 "No buffered net of $root found to feed $name."
   }
 }
 
@@ -140,9 +186,8 @@ proc connect_feed {buffer feed} {
 
 for {set round 1} {$round <= 6} {incr round} {
   set changed 0
-  foreach entry $memory_buffers {
-    lassign $entry buffer root memory_pin
-    set name [$buffer getName]
+  foreach entry $feed_entries {
+    set name [[lindex $entry 0] getName]
     set best ""
     foreach feed $feeds($name) {
       lassign $feed net arrival distance
@@ -164,12 +209,12 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   estimate_parasitics -placement
 
-  # Measure each memory pin and correct its overhead
-  foreach entry $memory_buffers {
-    lassign $entry buffer root memory_pin
+  # Measure each memory pin and leaf and correct its overhead
+  foreach entry $feed_entries {
+    lassign $entry buffer root measured
     set name [$buffer getName]
     lassign $choice($name) net arrival distance
-    set arrival_now [get_property [get_pins $memory_pin] arrival_max_rise]
+    set arrival_now [mean_arrival $measured]
     set overhead($name) [expr {$arrival_now - $arrival - $quadratic * $distance * $distance}]
     set error [expr {abs($arrival_now - $target) + 0.05 * $distance}]
     if {$best_error($name) eq "" || $error < $best_error($name)} {
@@ -177,12 +222,12 @@ for {set round 1} {$round <= 6} {incr round} {
       set best_feed($name) $choice($name)
     }
     utl::info FLW 913 [format "Round %d: %s fed from %s (%.1f ps, %.1f um away), at %.1f ps against %.1f ps" \
-      $round $memory_pin [$net getName] $arrival $distance $arrival_now $target]
+      $round $name [$net getName] $arrival $distance $arrival_now $target]
   }
 }
 
 # Return to the best feeds and legalize the new buffers
-foreach entry $memory_buffers {
+foreach entry $feed_entries {
   set name [[lindex $entry 0] getName]
   if {[lindex $best_feed($name) 0] ne [lindex $choice($name) 0]} {
     connect_feed $tap($name) $best_feed($name)

@@ -37,6 +37,26 @@ foreach clock {clk_ctrl clk_core} {
     [expr {$latest - $earliest}] [lindex $arrivals end 1]]
 }
 
+# Report the longest hops from a leaf buffer to its parent
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  lassign [[$inst findITerm A] getAvgXY] ok x y
+  lassign [$driver getAvgXY] ok parent_x parent_y
+  set length [expr {(abs($x - $parent_x) + abs($y - $parent_y)) / double($dbu)}]
+  lappend hops [list $length [$inst getName] [[$driver getInst] getName]]
+}
+foreach hop [lrange [lsort -real -decreasing -index 0 $hops] 0 5] {
+  puts [format "Hop of %.1f um from %s to %s" {*}$hop]
+}
+
 # Write the trial for the clock tree check, if asked
 if {[info exists ::env(TRIAL_OUTPUT)] && $::env(TRIAL_OUTPUT) ne ""} {
   write_db $::env(TRIAL_OUTPUT)

@@ -82,6 +82,11 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 export CLOCK_MEMORY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# A leaf of the register tree farther than this (um) from its parent is fed
+# from the tree by arrival. It is the distance from the centre to a corner
+# of a third-level region of the tree (71 x 59 um), which holds a leaf that
+# its own branch serves.
+export CLOCK_LEAF_REACH = 65
 # Placement parasitics put the core tree's mean 27 ps later against its
 # routed mean than the control chain's, at SS (runs/clock_tree.rst).
 export CLOCK_CTRL_CORRECTION = 27

@@ -125,6 +125,15 @@ proc report_state {title} {
     [sta::max_capacitance_violation_count] [llength [unbuffered_outputs]]]
 }
 
+# Time the scan inputs at their signed-off hold budget
+# The flow's constraints repair their hold 30 ps early (constraints/pcu_flow.sdc),
+# which the routed block no longer needs. The budget counts from the
+# register nearest the mean clock arrival, chosen on the routed tree as
+# sign-off does.
+source /opt/signoff/sdc.tcl
+unset_input_delay -min -clock clk_core [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[*]}]
+
 report_state "Before the change"
 
 # Trim the control clock to the core clock
@@ -220,11 +229,11 @@ for {set round 1} {$round <= 6} {incr round} {
   set swapped {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [info exists raised([$inst getName])]} {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || [info exists raised([[$iterm getInst] getName])]} {
         continue
       }
+      set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
       if {[regexp {^(hold|clkbuf_|delaybuf_|clk_ctrl_delay_)} [$inst getName]] \
           || [regexp {^(SDF|DFF|ICG|DLL)} $name] || ![regexp {_ASAP7_75t_[RL]$} $name]} {
@@ -252,6 +261,75 @@ for {set round 1} {$round <= 6} {incr round} {
   puts [format "Round %d: %d cells to SLVT, setup WNS %.2f ps, hold WNS %.2f ps" $round [llength $swapped] [setup_wns] [hold_wns]]
 }
 report_state "After the threshold swaps"
+
+# Slow down the failing hold paths
+# Each cell on such a path, the launching register included, moves one
+# threshold slower (SLVT to LVT, LVT to RVT), from the end point back, until
+# the end point meets hold. A swap is undone if it does not raise the end
+# point's slack, lowers the worst hold slack or takes setup below the margin
+# or an electrical limit past where it was. Threshold swaps keep the wires,
+# so the change adds cells only where they fall short.
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem vt]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem[expr {$vt eq "SL" ? "L" : "R"}]]
+}
+
+proc clock_cell {inst} {
+  if {[regexp {^(clkbuf_|delaybuf_|clk_ctrl_delay_)} [$inst getName]] \
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set floor [expr {min([setup_wns], $margin)}]
+set electrical_floor [electrical_violations]
+set slowed 0
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+  set cells {}
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [lsearch -exact $cells [$iterm getInst]] < 0} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  lappend endpoints [list [[$endpoint getInst] getName]/[[$endpoint getMTerm] getName] [lreverse $cells]]
+}
+foreach entry $endpoints {
+  lassign $entry endpoint cells
+  foreach inst $cells {
+    set slack [get_property [get_pins $endpoint] slack_min]
+    if {$slack >= 0.0} {
+      break
+    }
+    set slower [slower_master $inst]
+    if {$slower eq "NULL" || [clock_cell $inst]} {
+      continue
+    }
+    set worst [hold_wns]
+    set master [$inst getMaster]
+    $inst swapMaster $slower
+    if {[get_property [get_pins $endpoint] slack_min] <= $slack || [hold_wns] < min($worst, 0.0) \
+        || [setup_wns] < $floor || [electrical_violations] > $electrical_floor} {
+      $inst swapMaster $master
+    } else {
+      incr slowed
+    }
+  }
+}
+utl::info FLW 935 "[llength $endpoints] end points missed hold, $slowed cells slowed by one threshold."
+report_state "After the hold swaps"
 
 # Repair with new wires where threshold swaps were not enough
 # Buffers and new sizes go in under incremental global routing, and only the

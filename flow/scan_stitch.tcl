@@ -90,10 +90,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops $first $last]
 
   # Order each domain down the west half of the strip and back up the east
-  # half, control domain first, so that a chain changes domain once.
+  # half, so that a chain changes domain once. The core domain goes first,
+  # because the scan inputs are timed against the core clock and the control
+  # clock's trim would move the hold of a control flop at the head.
   set middle [lindex $strip [expr {[llength $strip] / 2}] 1]
   set order {}
-  foreach domain {clk_ctrl clk_core} {
+  foreach domain {clk_core clk_ctrl} {
     set west {}
     set east {}
     foreach flop $strip {
