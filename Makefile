@@ -5,10 +5,11 @@ NUM_CORES = 8
 
 # Thread counts of the flow's stages, pinned, since a stage's result depends
 # on them: synthesis to global route on 8 threads, detailed routing and every
-# stage after it on 6, which keeps detailed routing near 41 GB of the 48.
-# These are the counts that the release databases were made with.
+# stage after it on 10. The router holds the windows of one batch at once,
+# so its memory hardly follows its threads: the first pass took 41.5 GB on
+# 8 threads, the rebuild 40.9 GB on 6.
 FLOW_THREADS = 8
-ROUTE_THREADS = 6
+ROUTE_THREADS = 10
 BUILD ?= build/pcu
 RTL_DIR ?= rtl
 
@@ -53,8 +54,8 @@ finish_section = sed -n '/^\# finish$$/,$$p' flow/config.mk
 
 define write_stamp
 @mkdir -p $(STAMPS)
-@{ $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+@new=$@.$$$$.new; { $(1); } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F) changed"; fi
 endef
 
 $(STAMPS)/synth: FORCE
@@ -183,25 +184,61 @@ function:
 	signoff run signoff/pcu.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
 # Continuous integration
-ci: check-tables function check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
-  check-survivors check-constant-registers check-constant-registers-fault ci-flow check-floorplan-fault
+# The checks on the sources run beside the flow, each list in order, since a
+# check and its fault case share a build folder.
+CI_SOURCE_CHECKS = check-tables function check-reset-x check-reset-x-fault check-lanes-range \
+  check-lanes-range-fault check-survivors check-constant-registers check-constant-registers-fault
+CI_FLOW_CHECKS = ci-flow check-floorplan-fault
+
+.PHONY: ci-source-checks ci-flow-checks
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-source-checks ci-flow-checks
+
+ci-source-checks:
+	@$(MAKE) --no-print-directory -j 1 $(CI_SOURCE_CHECKS)
+
+ci-flow-checks:
+	@$(MAKE) --no-print-directory -j 1 $(CI_FLOW_CHECKS)
 
 # Release sign-off
-# Build the block to GDS, run the sign-off tool and every own check with its
-# fault case on the final database, and end with a summary in which only
-# SIGNOFF PASS and a passing check count. Every step runs even after an
-# earlier one fails. The sign-off tool writes its figures to runs/signoff.csv.
+# Build the block to GDS, then run the sign-off tool and every own check with
+# its fault case on the final database, and end with a summary in which only
+# SIGNOFF PASS and a passing check count. The sign-off tool and three groups
+# of checks run side by side, each group in order, since the checks of a
+# group share intermediate files. Every step runs even after an earlier one
+# fails. The sign-off tool writes its figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_LOGS = $(BUILD)/signoff/summary
 SIGNOFF_JOBS ?= 6
-SIGNOFF_CHECKS = check-tables check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
-  check-survivors check-constant-registers check-constant-registers-fault \
-  check-floorplan check-floorplan-fault check-chains check-chains-fault \
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_RTL_CHECKS = check-tables check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
+  check-survivors check-constant-registers check-constant-registers-fault
+SIGNOFF_LAYOUT_CHECKS = check-floorplan check-floorplan-fault check-chains check-chains-fault \
   check-scan-flush check-scan-flush-fault check-slvt check-slvt-fault \
-  check-clock-tree check-clock-tree-fault check-abutment check-abutment-fault \
+  check-clock-tree check-clock-tree-fault
+SIGNOFF_VIEW_CHECKS = check-abutment check-abutment-fault \
   check-liberty-views check-liberty-views-fault views check-views check-views-fault
-signoff_step = { echo "Running $(1)"; $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-  echo "$$? $(1)" >> $(SIGNOFF_LOGS)/status; tail -n 1 $(SIGNOFF_LOGS)/$(1).log; }
+SIGNOFF_CHECKS = $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_VIEW_CHECKS)
+signoff_step = { echo "Running $(1)"; start=$$(date +%s); $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  status=$$?; echo "$$status $(1) $$(( $$(date +%s) - start ))" >> $(SIGNOFF_LOGS)/status; \
+  echo "Finished $(1) ($$status)"; tail -n 1 $(SIGNOFF_LOGS)/$(1).log; }
+signoff_checks = $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check) \
+  $(if $(filter check-floorplan check-chains,$(check)),CHECK_ODB=$(ECO_RESULTS)/6_final.odb));)
+
+.PHONY: signoff-steps signoff-tool signoff-rtl-checks signoff-layout-checks signoff-view-checks
+signoff-steps: signoff-tool signoff-rtl-checks signoff-layout-checks signoff-view-checks
+
+signoff-tool:
+	@$(call signoff_step,signoff-run,signoff run signoff/pcu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+
+signoff-rtl-checks:
+	@$(call signoff_checks,$(SIGNOFF_RTL_CHECKS))
+
+signoff-layout-checks:
+	@$(call signoff_checks,$(SIGNOFF_LAYOUT_CHECKS))
+
+signoff-view-checks:
+	@$(call signoff_checks,$(SIGNOFF_VIEW_CHECKS))
 
 .PHONY: signoff signoff-summary
 signoff:
@@ -209,9 +246,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	: > $(SIGNOFF_LOGS)/status
 	@$(call signoff_step,flow,$(MAKE) --no-print-directory final)
-	@$(call signoff_step,signoff-run,signoff run signoff/pcu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record)
-	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check) \
-	  $(if $(filter check-floorplan check-chains,$(check)),CHECK_ODB=$(ECO_RESULTS)/6_final.odb));)
+	@$(MAKE) --no-print-directory -j 4 signoff-steps
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:
@@ -219,12 +254,13 @@ signoff-summary:
 	@failed=0; \
 	for step in flow signoff-run $(SIGNOFF_CHECKS); do \
 	  status=$$(awk -v step=$$step '$$2 == step { print $$1 }' $(SIGNOFF_LOGS)/status); \
+	  seconds=$$(awk -v step=$$step '$$2 == step { print $$3 }' $(SIGNOFF_LOGS)/status); \
 	  last=$$(tail -n 1 $(SIGNOFF_LOGS)/$$step.log 2>/dev/null); \
 	  if [ -z "$$status" ]; then verdict=FAIL; last="no status, the step did not run"; \
 	  elif [ $$step = signoff-run ]; then verdict=$$(echo "$$last" | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
 	    [ -n "$$verdict" ] || verdict=FAIL; [ $$status -eq 0 ] || verdict=FAIL; \
 	  elif [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	  printf "%-6s %-32s %s\n" $$verdict $$step "$$last"; \
+	  printf "%-6s %-32s %6s s  %s\n" $$verdict $$step "$$seconds" "$$last"; \
 	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
 	done; \
 	echo "Open items in signoff/pending:"; sed 's/^/  /' signoff/pending; \
