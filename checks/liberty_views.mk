@@ -16,7 +16,7 @@ views_timing = VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_LIBERTY='$(call corner_li
 liberty-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pcu_$(corner).lib $(VIEWS_DIR)/pcu_$(corner)_early.lib)
 
 # One corner a session, which writes the late and the early view
-$(VIEWS_DIR)/pcu_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) checks/liberty_views_write.tcl checks/liberty_views.sdc
+$(VIEWS_DIR)/pcu_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) checks/liberty_views_write.tcl checks/liberty_views.sdc constraints/environment.sdc
 	@mkdir -p $(VIEWS_DIR)
 	$(ORFS) run RUN_SCRIPT=checks/liberty_views_write.tcl VIEWS_CORNER=$* \
 	  VIEWS_LIBERTY='$(call corner_liberty,$*)' VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
@@ -26,7 +26,7 @@ $(VIEWS_DIR)/pcu_%_early.lib: $(VIEWS_DIR)/pcu_%.lib
 	@test -s $@ || { echo "FAIL: $@ was not written with $<"; exit 1; }
 
 # Port timing of the routed block
-$(VIEWS_DIR)/block_%.txt: $(VIEWS_NETLIST) $(VIEWS_SPEF) checks/liberty_views_timing.tcl checks/liberty_views.sdc
+$(VIEWS_DIR)/block_%.txt: $(VIEWS_NETLIST) $(VIEWS_SPEF) checks/liberty_views_timing.tcl checks/liberty_views.sdc constraints/environment.sdc
 	@mkdir -p $(VIEWS_DIR)
 	$(call views_timing,$*,flat) 2>&1 | tee $(VIEWS_DIR)/block_$*.log
 
@@ -34,27 +34,41 @@ check-liberty-views: liberty-views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)
 	@failed=""; \
 	$(foreach corner,$(VIEW_CORNERS),$(call views_timing,$(corner),view,$(VIEWS_DIR)/pcu_$(corner).lib,$(VIEWS_DIR)/pcu_$(corner)_early.lib,$(VIEWS_DIR)/view_$(corner).txt) 2>&1 \
 	  | tee $(VIEWS_DIR)/view_$(corner).log | grep -v "^Warning" || failed="$$failed $(corner)";) \
-	if [ -n "$$failed" ]; then echo "FAIL: a Liberty view is more than 10 ps from the routed block at:$$failed"; exit 1; fi; \
-	echo "PASS: every port arc of the late and early views at $(VIEW_CORNERS) is within 10 ps of the routed block"
+	if [ -n "$$failed" ]; then echo "FAIL: a Liberty view misses the routed block at:$$failed"; exit 1; fi; \
+	echo "PASS: the late and early views at $(VIEW_CORNERS) are within 10 ps of the routed block under sign-off's derate with no setup or hold figure optimistic, and so is their clock-to-output without derate"
 
 # Show that the check catches one arc moved by 20 ps, in the late view and in
-# the early one
-views_fault = $(VIEWS_DIR)/view_fault_$(1).log
-check-liberty-views-fault: $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/pcu_slow_early.lib $(VIEWS_DIR)/block_slow.txt
-	tclsh tests/cases/liberty_view_fault.tcl setup $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/pcu_slow_fault.lib
-	@if $(call views_timing,slow,view,$(VIEWS_DIR)/pcu_slow_fault.lib,$(VIEWS_DIR)/pcu_slow_early.lib,$(VIEWS_DIR)/view_fault_setup.txt) \
+# the early one, and views whose setup and hold arcs carry no derate
+views_fault = $(VIEWS_DIR)/fault/view_fault_$(1).log
+check-liberty-views-fault: liberty-views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/block_$(corner).txt)
+	@mkdir -p $(VIEWS_DIR)/fault
+	tclsh tests/cases/liberty_view_fault.tcl setup $(VIEWS_DIR)/pcu_slow.lib $(VIEWS_DIR)/fault/pcu_slow_fault.lib
+	@if $(call views_timing,slow,view,$(VIEWS_DIR)/fault/pcu_slow_fault.lib,$(VIEWS_DIR)/pcu_slow_early.lib,$(VIEWS_DIR)/fault/view_fault_setup.txt) \
 	    > $(call views_fault,setup) 2>&1; then \
 	  echo "FAIL: the Liberty view check passed a late view with one arc moved by 20 ps"; exit 1; fi
 	@grep "^FAIL" $(call views_fault,setup) || true
-	@grep -q "^FAIL setup fb_in_data\[9\] rise: " $(call views_fault,setup) || \
+	@grep -q "^FAIL derated setup fb_in_data\[9\] rise: .*off by -20" $(call views_fault,setup) || \
 	  { echo "FAIL: missed the edited setup arc of fb_in_data[9]"; exit 1; }
 	@echo "caught: fb_in_data[9] rising setup 20 ps longer"
-	tclsh tests/cases/liberty_view_fault.tcl clock-to-output $(VIEWS_DIR)/pcu_slow_early.lib $(VIEWS_DIR)/pcu_slow_early_fault.lib
-	@if $(call views_timing,slow,view,$(VIEWS_DIR)/pcu_slow.lib,$(VIEWS_DIR)/pcu_slow_early_fault.lib,$(VIEWS_DIR)/view_fault_clock-to-output.txt) \
+	tclsh tests/cases/liberty_view_fault.tcl clock-to-output $(VIEWS_DIR)/pcu_slow_early.lib $(VIEWS_DIR)/fault/pcu_slow_early_fault.lib
+	@if $(call views_timing,slow,view,$(VIEWS_DIR)/pcu_slow.lib,$(VIEWS_DIR)/fault/pcu_slow_early_fault.lib,$(VIEWS_DIR)/fault/view_fault_clock-to-output.txt) \
 	    > $(call views_fault,clock-to-output) 2>&1; then \
 	  echo "FAIL: the Liberty view check passed an early view with one arc moved by 20 ps"; exit 1; fi
 	@grep "^FAIL" $(call views_fault,clock-to-output) || true
-	@grep -q "^FAIL clock-to-output-min fb_out_data\[9\] rise: " $(call views_fault,clock-to-output) || \
+	@grep -q "^FAIL derated clock-to-output-min fb_out_data\[9\] rise: " $(call views_fault,clock-to-output) || \
 	  { echo "FAIL: missed the edited clock-to-output arc of fb_out_data[9]"; exit 1; }
 	@echo "caught: fb_out_data[9] rising clock-to-output 20 ps shorter in the early view"
-	@echo "PASS: the Liberty view check fails on a late and an early view with one arc moved by 20 ps"
+	@$(foreach corner,$(VIEW_CORNERS),\
+	  $(foreach view,pcu_$(corner) pcu_$(corner)_early,\
+	    tclsh tests/cases/liberty_view_fault.tcl no-derate $(VIEWS_DIR)/$(view).lib $(VIEWS_DIR)/fault/$(view)_no_derate.lib \
+	      $(VIEWS_DIR)/pcu_$(corner)_model.lib || exit 1;) \
+	  if $(call views_timing,$(corner),view,$(VIEWS_DIR)/fault/pcu_$(corner)_no_derate.lib,$(VIEWS_DIR)/fault/pcu_$(corner)_early_no_derate.lib,$(VIEWS_DIR)/fault/view_fault_no_derate_$(corner).txt) \
+	      > $(call views_fault,no-derate_$(corner)) 2>&1; then \
+	    echo "FAIL: the Liberty view check passed views at the $(corner) corner whose setup and hold arcs carry no derate"; exit 1; fi; \
+	  grep -A1 "^With derate" $(call views_fault,no-derate_$(corner)); \
+	  grep -c "^FAIL derated \(setup\|hold\) .*optimistic by" $(call views_fault,no-derate_$(corner)) \
+	    | sed 's/$$/ setup and hold figures optimistic at the $(corner) corner/'; \
+	  grep -q "^FAIL derated \(setup\|hold\) .*optimistic by" $(call views_fault,no-derate_$(corner)) || \
+	    { echo "FAIL: found no optimistic setup or hold arc in the views without derate at the $(corner) corner"; exit 1; }; \
+	  echo "caught: setup and hold arcs without derate at the $(corner) corner";)
+	@echo "PASS: the Liberty view check fails on a late and an early view with one arc moved by 20 ps, and on views without derate at $(VIEW_CORNERS)"

@@ -102,9 +102,9 @@ foreach line [split $report "\n"] {
 }
 if {[llength $latencies] != 2} { error "no rising latency of both clocks in report_clock_latency" }
 set side [expr {$mode eq "flat" ? "block" : "view"}]
-puts "The $side holds: no derate, clocks propagated from ideal ports (slew 0, no driver),"
+puts "The $side holds: clocks propagated from ideal ports (slew 0, no driver),"
 puts "  data inputs at slew 0 without driver, $load fF on every output,"
-puts "  clock latency [join $latencies {, }]"
+puts "  clock latency [join $latencies {, }] without derate"
 if {$mode eq "view"} {
   foreach view [list $late $early] {
     set file [open $view]
@@ -140,37 +140,59 @@ proc from_clock {end} {
 # transition. Slack differs between the block and its view by the
 # difference of their arcs, because both are timed under the same
 # constraints.
-puts "Timing every port path of the [expr {$mode eq "flat" ? "block" : "view"}]"
-set figures {}
-set search {-group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint}
-foreach pin $data_inputs {
-  set name [get_full_name $pin]
-  foreach transition {rise fall} {
-    foreach side {max min} kind {setup hold} {
-      set ends [find_timing_paths -${transition}_from $pin -path_delay $side {*}$search]
-      set slack [worst $ends at_check]
-      if {$slack ne ""} { dict set figures [list $kind $name $transition] $slack }
-      set through {}
-      foreach end $ends {
-        if {[at_output $end]} { lappend through [get_full_name [$end pin]] }
-      }
-      foreach output [lsort -unique $through] {
-        set slack [worst [find_timing_paths -${transition}_from $pin -to $output -path_delay $side] at_output]
-        dict set figures [list $kind-through $name>$output $transition] $slack
+proc time_ports {condition data_inputs outputs} {
+  set figures {}
+  set search {-group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint}
+  foreach pin $data_inputs {
+    set name [get_full_name $pin]
+    foreach transition {rise fall} {
+      foreach side {max min} kind {setup hold} {
+        set ends [find_timing_paths -${transition}_from $pin -path_delay $side {*}$search]
+        set slack [worst $ends at_check]
+        if {$slack ne ""} { dict set figures [list $condition $kind $name $transition] $slack }
+        set through {}
+        foreach end $ends {
+          if {[at_output $end]} { lappend through [get_full_name [$end pin]] }
+        }
+        foreach output [lsort -unique $through] {
+          set slack [worst [find_timing_paths -${transition}_from $pin -to $output -path_delay $side] at_output]
+          dict set figures [list $condition $kind-through $name>$output $transition] $slack
+        }
       }
     }
   }
-}
-foreach pin $outputs {
-  set name [get_full_name $pin]
-  foreach transition {rise fall} {
-    foreach side {max min} kind {clock-to-output-max clock-to-output-min} {
-      set ends [find_timing_paths -${transition}_to $pin -path_delay $side {*}$search]
-      set slack [worst $ends from_clock]
-      if {$slack ne ""} { dict set figures [list $kind $name $transition] $slack }
+  foreach pin $outputs {
+    set name [get_full_name $pin]
+    foreach transition {rise fall} {
+      foreach side {max min} kind {clock-to-output-max clock-to-output-min} {
+        set ends [find_timing_paths -${transition}_to $pin -path_delay $side {*}$search]
+        set slack [worst $ends from_clock]
+        if {$slack ne ""} { dict set figures [list $condition $kind $name $transition] $slack }
+      }
     }
   }
+  return $figures
 }
+
+# Time the ports without derate
+puts "Timing every port path of the $side without derate"
+set figures [time_ports no-derate $data_inputs $outputs]
+
+# Derate the block as sign-off does, or the view as the top does
+# The top derates the view's delay arcs as a cell's and never its setup and
+# hold arcs, which were written under sign-off's derate.
+if {$mode eq "flat"} {
+  set derates [apply_signoff_derate]
+} else {
+  set derates {}
+  foreach {edge value} {early 0.95 late 1.05} {
+    set_timing_derate -$edge $value -cell_delay [get_cells u_block]
+    lappend derates "set_timing_derate -$edge $value -cell_delay u_block"
+  }
+}
+puts "Timing every port path of the $side under"
+foreach line $derates { puts "  $line" }
+set figures [dict merge $figures [time_ports derated $data_inputs $outputs]]
 puts "[dict size $figures] port path figures"
 
 # Write this side's figures
@@ -181,44 +203,85 @@ close $out
 puts "Wrote $table"
 if {$mode eq "flat"} { exit 0 }
 
-# Compare the view with the block
+# Read the block's figures
 set block {}
 set file [open $::env(VIEWS_TABLE)]
 while {[gets $file line] >= 0} {
-  if {[llength $line] != 4} { error "unreadable line in $::env(VIEWS_TABLE): $line" }
-  dict set block [lrange $line 0 2] [lindex $line 3]
+  if {[llength $line] != 5 || [lindex $line 0] ni {no-derate derated}} {
+    error "unreadable line in $::env(VIEWS_TABLE): $line"
+  }
+  dict set block [lrange $line 0 3] [lindex $line 4]
 }
 close $file
-if {![dict size $block]} { error "$::env(VIEWS_TABLE) holds no figures" }
-
-set failures 0
-set compared 0
-set largest 0.0
-set largest_key ""
-foreach key [lsort -unique [concat [dict keys $block] [dict keys $figures]]] {
-  if {![dict exists $figures $key]} {
-    puts "FAIL [join $key]: the block has a path and the view has no arc"
-    incr failures
-    continue
-  }
-  if {![dict exists $block $key]} {
-    puts "FAIL [join $key]: the view has an arc and the block has no path"
-    incr failures
-    continue
-  }
-  set difference [expr {[dict get $figures $key] - [dict get $block $key]}]
-  incr compared
-  if {abs($difference) > abs($largest)} {
-    set largest $difference
-    set largest_key $key
-  }
-  if {abs($difference) > $tolerance} {
-    puts [format "FAIL %s: view %.1f ps, block %.1f ps, off by %+.1f ps" [join $key] \
-      [dict get $figures $key] [dict get $block $key] $difference]
-    incr failures
+foreach condition {no-derate derated} {
+  if {![llength [dict filter $block key [list $condition *]]]} {
+    error "$::env(VIEWS_TABLE) holds no $condition figures"
   }
 }
-puts [format "Compared %d figures at the %s corner, largest difference %+.1f ps (%s)" \
-  $compared $corner $largest [join $largest_key]]
+
+# Compare the view with the block
+# A positive difference is a view slack above the block's, which on a setup
+# or hold figure is optimism. With derate the setup and hold figures may not
+# be optimistic beyond the rounding of the written arcs. Without derate they
+# carry sign-off's derate by design, so only the delay arcs are judged there.
+set rounding 0.1
+set failures 0
+foreach condition {no-derate derated} {
+  set compared 0
+  set largest 0.0
+  set largest_key ""
+  set checks {}
+  set optimism ""
+  set optimism_key ""
+  foreach key [lsort -unique [concat [dict keys $block] [dict keys $figures]]] {
+    if {[lindex $key 0] ne $condition} continue
+    if {![dict exists $figures $key]} {
+      puts "FAIL [join $key]: the block has a path and the view has no arc"
+      incr failures
+      continue
+    }
+    if {![dict exists $block $key]} {
+      puts "FAIL [join $key]: the view has an arc and the block has no path"
+      incr failures
+      continue
+    }
+    set view_slack [dict get $figures $key]
+    set block_slack [dict get $block $key]
+    set difference [expr {$view_slack - $block_slack}]
+    incr compared
+    set check [expr {[lindex $key 1] in {setup hold}}]
+    if {$check} {
+      lappend checks $difference
+      if {$optimism eq "" || $difference > $optimism} {
+        set optimism $difference
+        set optimism_key [lrange $key 1 end]
+      }
+      if {$condition eq "no-derate"} continue
+      if {$difference > $rounding} {
+        puts [format "FAIL %s: view %.1f ps, block %.1f ps, optimistic by %+.1f ps" [join $key] \
+          $view_slack $block_slack $difference]
+        incr failures
+        continue
+      }
+    }
+    if {abs($difference) > abs($largest)} {
+      set largest $difference
+      set largest_key [lrange $key 1 end]
+    }
+    if {abs($difference) > $tolerance} {
+      puts [format "FAIL %s: view %.1f ps, block %.1f ps, off by %+.1f ps" [join $key] \
+        $view_slack $block_slack $difference]
+      incr failures
+    }
+  }
+  if {![llength $checks]} { error "no setup or hold figure in the $condition comparison" }
+  set mean [expr {[tcl::mathop::+ {*}$checks] / [llength $checks]}]
+  set held [expr {$condition eq "derated" ? "" : " of the delay arcs"}]
+  set label [dict get {no-derate "Without derate" derated "With derate"} $condition]
+  puts [format "%s at the %s corner: %d figures, largest difference%s %+.1f ps (%s)" \
+    $label $corner $compared $held $largest [join $largest_key]]
+  puts [format "  setup and hold: %d figures, mean %+.2f ps, most optimistic %+.2f ps (%s)%s" \
+    [llength $checks] $mean $optimism [join $optimism_key] [expr {$condition eq "derated" ? "" : ", not judged"}]]
+}
 puts "Liberty view check at the $corner corner: $failures failures"
 if {$failures} { exit 1 }

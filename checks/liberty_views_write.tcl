@@ -30,12 +30,13 @@ if {$spef eq ""} { error "no SPEF for the $corner corner" }
 puts "Reading $spef"
 read_parasitics $spef
 
-# Write the model of the clocked inputs
+# Write the model of the ports
 # write_timing_model gives each output only its late delay, timed with no
 # load beyond the pin and extended over the load table by the driving cell
 # at zero input slew. That misses the early side and the resistance of the
-# wire to the pin, so its output arcs are replaced below and only its setup
-# and hold arcs, which it times from both sides, are kept.
+# wire to the pin, so its output arcs are replaced below. Its setup and hold
+# arcs ignore the derate, so their values are replaced too, and only its
+# file layout and list of arcs are kept.
 set model [file join $views pcu_${corner}_model.lib]
 write_timing_model -library_name pcu_$corner -cell_name pcu $model
 puts "Wrote $model"
@@ -57,6 +58,56 @@ foreach {block name} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : out
   }
 }
 puts "[llength $arcs] output arcs on [dict size $capacitance] outputs"
+
+# Find the setup and hold arcs of the model
+set checks {}
+foreach {block name} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;} $text] {
+  set start [string first $block $text]
+  set body [string range $text $start [expr {[string first "\n    \}\n" $text $start]}]]
+  foreach group [lrange [split [string map {"timing() \{" \x01} $body] \x01] 1 end] {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $group]} continue
+    if {![regexp {^\s*related_pin : "([^"]+)";\s*timing_type : (\S+);} $group -> related type]} {
+      error "unreadable timing group at $name in $model"
+    }
+    if {$type ni {setup_rising hold_rising}} { error "$name has a $type arc from $related, which this script does not time" }
+    set transitions [regexp -all -inline {rise|fall} [regexp -all -inline {(?:rise|fall)_constraint} $group]]
+    if {![llength $transitions]} { error "no constraint table in the $type arc from $related at $name" }
+    lappend checks [list $name $related $type $transitions]
+  }
+}
+puts "[llength $checks] setup and hold arcs"
+
+# Time every setup and hold arc under sign-off's derate
+# Each clock in turn launches every input at its rising edge at time 0, so a
+# setup arc is the clock period less the worst slack and a hold arc is the
+# worst hold slack negated. The derate is removed again before the output
+# arcs are timed.
+puts "Applying sign-off's derate"
+set derates [apply_signoff_derate]
+foreach line $derates { puts "  $line" }
+set constraints {}
+foreach clock {clk_core clk_ctrl} {
+  puts "Timing setup and hold against $clock"
+  unset_input_delay [all_inputs -no_clocks]
+  set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+  set period [get_property [get_clocks $clock] period]
+  foreach check $checks {
+    lassign $check name related type transitions
+    if {$related ne $clock} continue
+    set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+    foreach transition $transitions {
+      set end [lindex [find_timing_paths -${transition}_from [get_ports $name] -to [get_clocks $clock] -path_delay $side] 0]
+      if {$end eq "" || ![$end is_check] || [get_name [$end target_clk]] ne $clock} {
+        error "no $type check from $transition at $name against $clock"
+      }
+      set slack [sta::time_sta_ui [$end slack]]
+      dict set constraints [list $name $related $type $transition] \
+        [expr {$type eq "setup_rising" ? $period - $slack : -$slack}]
+    }
+  }
+}
+unset_input_delay [all_inputs -no_clocks]
+unset_timing_derate
 
 # Constrain every path to an output from a clock edge at time 0
 # The inputs count from a virtual clock of their own, so that a path from a
@@ -101,8 +152,9 @@ proc table {kind values} {
 
 # Write the late and the early view
 # A top reads the first for setup and the second for hold (read_liberty -max
-# and -min). Both hold the model's setup and hold arcs.
-set conditions "clocks propagated from ideal ports, no driver on any input, no derate, outputs timed at [join $loads {, }] fF beyond the pin"
+# and -min). Both hold the same setup and hold arcs.
+set conditions "clocks propagated from ideal ports, no driver on any input, outputs timed at [join $loads {, }] fF beyond the pin"
+append conditions ", delay arcs without derate, setup and hold arcs under [join $derates {; }]"
 foreach side {max min} suffix {{} _early} label {late early} {
   set output $text
   set library pcu_$corner$suffix
@@ -133,6 +185,25 @@ foreach side {max min} suffix {{} _early} label {late early} {
       error "no tables for $related to $name in $model"
     }
     set output [string replace $output $first $last $tables]
+  }
+
+  # Replace the value of every setup and hold arc
+  foreach check $checks {
+    lassign $check name related type transitions
+    set pin_start [string first "pin(\"$name\")" $output]
+    set pin_end [string first "\n    \}\n" $output $pin_start]
+    set arc_start [string first "related_pin : \"$related\";\n        timing_type : $type;" $output $pin_start]
+    if {$pin_start < 0 || $arc_start < 0 || $arc_start > $pin_end} { error "no $type arc from $related at $name in $model" }
+    foreach transition $transitions {
+      set pin_end [string first "\n    \}\n" $output $pin_start]
+      set arc_end [string first "\n      \}\n" $output $arc_start]
+      set table [string first "${transition}_constraint(scalar) \{\n          values(\"" $output $arc_start]
+      if {$table < 0 || $table > $arc_end || $arc_end > $pin_end} { error "no scalar $transition table in the $type arc at $name in $model" }
+      set first [expr {[string first {values("} $output $table] + 8}]
+      set last [expr {[string first {")} $output $first] - 1}]
+      set value [format %.5f [dict get $constraints [list $name $related $type $transition]]]
+      set output [string replace $output $first $last $value]
+    }
   }
   set view [file join $views $library.lib]
   set out [open $view w]

@@ -241,9 +241,10 @@ view). Pass `VIEWS_ODB=` to build from another database.
      - outline, class BLOCK, every signal pin on its layer, the M7 power
        straps as pins, and M1 to M7 obstructed except over the straps
      - placement, routing and the chip's power grid (read back in OpenROAD)
-   * - `pcu_slow.lib`, `pcu_typical.lib`, `pcu_fast.lib`
-     - timing models of the ports at SS, TT and FF
-     - chip timing with the block as one cell
+   * - `pcu_slow.lib`, `pcu_typical.lib`, `pcu_fast.lib` and their
+       `_early` twins
+     - late and early timing models of the ports at SS, TT and FF
+     - chip timing with the block as one cell (see Liberty views below)
    * - `pcu.v`
      - the final netlist without fill, decap and tap cells
      - flat chip timing with `pcu.spef` (read back in OpenSTA)
@@ -274,11 +275,63 @@ port the budget that the project's SDC gives.
 
 For flat timing of the row, read `pcu.spef` once for each instance with
 `read_spef -path`. Hold inside an instance can read a few ps worse there
-than in the block alone. The Liberty views match the routed block within
-0.2 ps at SS, TT and FF (check-liberty-views), each corner written in a
-session of its own. Their setup and hold arcs are scalars timed at zero
-input slew and are not derated (runs/liberty_views.rst), so leave margin for
-that or judge the joints by flat timing.
+than in the block alone.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each corner has a late view (`pcu_slow.lib`) and an early view
+(`pcu_slow_early.lib`), and likewise at TT and FF. Read the late view with
+`read_liberty -max` and the early one with `read_liberty -min`. Each corner
+is written in a session of its own from the routed block and its extracted
+parasitics, with the clocks propagated from ideal clock pins and no driver
+on any input. The two kinds of arcs in a view are derated differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - As written
+     - Derate at the chip
+   * - clock-to-output (`rising_edge`)
+     - timed without derate, the late delays in the late view and the early
+       ones in the early view, from 0 to 92.16 fF beyond the pin
+     - the chip's cell derate (`-cell_delay`), as on any cell
+   * - setup and hold (`setup_rising`, `hold_rising`)
+     - timed under the block's sign-off derate of 0.95 early and 1.05 late
+       on cells and nets and 0.90 and 1.10 on the memories, the same arcs
+       in both views
+     - none, never `-cell_check`
+
+With the 5% derate that the block was signed off with, the chip applies::
+
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+
+either to the whole design or to the instance alone (for example
+`[get_cells u_pcu]`). In OpenSTA a `set_timing_derate` given none of
+`-cell_delay`, `-net_delay` and `-cell_check` derates cell and net delays
+and leaves the check arcs alone, so it serves as well. If your chip derates
+timing checks, exempt each instance::
+
+    set_timing_derate -early 1.0 -cell_check [get_cells u_pcu]
+    set_timing_derate -late 1.0 -cell_check [get_cells u_pcu]
+
+Used this way, the views give the setup, hold and clock-to-output of the
+block timed flat under sign-off's derate. On the rebuild's routed block
+every port figure of the views came within 0.2 ps of the block at SS, TT
+and FF, and no setup or hold figure was optimistic (Liberty views against
+the routed block, section Derated setup and hold). A chip that applies no
+derate gets the block's clock-to-output and a setup and hold that are
+pessimistic by the derate's share, 20.6 ps on average at SS.
+
+The setup and hold arcs hold 5% and do not follow another derate. If your
+chip derates cells by more, the views' setup and hold are optimistic by the
+difference, so time the joints flat. These arcs are also scalars timed at
+zero input slew. In the first full pass a 50 ps slew at an input moved the
+block's setup and hold by 15.7 to 17.2 ps at SS, which the views do not
+follow, so leave margin for your input slew or judge the joints by flat
+timing.
 
 Pins
 ----

@@ -162,3 +162,144 @@ new wires; runs/closure.rst), each corner written in a session of its own::
 The block side held the clock latency of clk_core from 158.7 to 221.5 ps and
 of clk_ctrl from 151.4 to 165.7 ps at SS, with no derate and no driver. The
 limits in the section above still apply.
+
+Derated setup and hold
+----------------------
+
+A top that derates the views as cells got the block's derated
+clock-to-output, but not its derated setup and hold. The views' setup and
+hold arcs came from ``write_timing_model``, which ignores the derate, and a
+top derates no check arc. Against the block timed with sign-off's derate
+(0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the memories) every
+setup and hold figure of the views was optimistic, by the derate's share of
+the data path and of the capture clock.
+
+Fix
+~~~
+
+The writer now times every setup and hold arc of the model again on the
+block, in the same session and before the output arcs, under the derate
+lines of the environment constraints. It reads those lines from that file
+and leaves out its drivers and loads. Each clock launches every input at
+its rising edge in turn, so a setup arc is the clock period less the worst
+setup slack and a hold arc is the worst hold slack negated. These values
+replace the model's in the late and the early view. The derate is removed
+again before the output arcs are timed, so the delay arcs stay without
+derate, and each view says so in its comment::
+
+    late delays of the routed block at the slow corner, ..., delay arcs without derate,
+    setup and hold arcs under set_timing_derate -early 0.95 -cell_delay; ...;
+    set_timing_derate -late 1.10 -cell_delay fakeram_256x64 fakeram_256x128
+
+A top derates the views' delay arcs with ``set_timing_derate -early 0.95
+-cell_delay`` and ``-late 1.05 -cell_delay`` and gives them no
+``-cell_check`` derate (Possumhaw-PCU integration notes, section Liberty
+views). On a wrapper around the SS views in OpenSTA 3.1.0, a global or
+instance ``-cell_delay`` derate and a derate without a type moved the
+clock-to-output of csr_arready from 372.4 to 391.1 ps (late) and from 360.8
+to 342.8 ps (early) and left setup and hold alone. A global ``-cell_check``
+derate moved them by 14.8 and 6.1 ps, and ``-cell_check 1.0`` on the
+instance undid that.
+
+The check now times each side twice, and the two comparisons mean
+different things:
+
+==============  ===========================  ==========================  ==========================================
+comparison      block                        view                        held to
+==============  ===========================  ==========================  ==========================================
+with derate     sign-off's derate lines      -cell_delay 0.95 and 1.05   every figure within 10 ps, and no setup or
+                                             on the instance             hold figure optimistic by over 0.1 ps
+without derate  none                         none                        clock-to-output within 10 ps
+==============  ===========================  ==========================  ==========================================
+
+The first is the use that the integration notes describe, the one a chip
+sees. The 0.1 ps allows for the five decimals of the written arcs. The
+second holds the delay tables alone, apart from how well one cell derate on
+a whole arc stands for the block's derate on its cells and nets. Its setup
+and hold figures are reported but not judged, since they carry the derate
+by design. They show what a top without derate gets, a setup and hold
+pessimistic by the derate's share. A view optimistic there would be more
+optimistic still in the judged comparison.
+
+The fault target keeps its two moved arcs, which now fail the comparison
+with derate, and adds views whose setup and hold arcs are put back to the
+model's. Those are the views as the writer made them before this change,
+which kept the model's setup and hold arcs and wrote the output arcs as it
+still does. The model that the previous writer wrote at SS on the same
+block, in a session stopped once it had written the model, is identical
+to the new writer's byte for byte. The check must find optimistic setup or
+hold figures in these views at every corner.
+
+Run
+~~~
+
+The run used the rebuild's routed block (``5_route.odb`` of the base flow,
+see Rebuild on a replaced machine), not a final database, with the SPEF
+that the change stage's extraction wrote from it. The nets of the control
+clock delay chain already carry the ``clk_ctrl_delayed_`` names of that
+SPEF in this database. The netlist was written from the same database by
+``write_verilog -remove_cells`` with the fill, decap and tap masters, into
+``build/libviews/route/pcu_route.v``, so all three agree. Both targets ran
+with::
+
+    BUILD=build/libviews NUM_CORES=1
+    VIEWS_ODB=build/pcu/results/asap7/pcu/base/5_route.odb
+    VIEWS_NETLIST=build/libviews/route/pcu_route.v
+    VIEWS_SPEF=build/pcu/results/asap7/pcu/eco/5_route.spef
+
+``make -j3 check-liberty-views`` wrote the three corners side by side, each
+in a session of its own of about 20 minutes on this machine, and gave::
+
+    With derate at the slow corner: 1440 figures, largest difference +0.2 ps (clock-to-output-max csr_rdata[14] fall)
+      setup and hold: 472 figures, mean +0.00 ps, most optimistic +0.00 ps (setup csr_araddr[10] rise)
+    With derate at the typical corner: 1440 figures, largest difference +0.2 ps (clock-to-output-max res_tdata[46] fall)
+    With derate at the fast corner: 1440 figures, largest difference -0.1 ps (clock-to-output-max csr_rdata[11] fall)
+    Without derate at the slow corner: 1440 figures, largest difference of the delay arcs -0.2 ps (clock-to-output-min csr_rdata[14] fall)
+      setup and hold: 472 figures, mean -20.56 ps, most optimistic -13.55 ps (setup rst_ctrl_n rise), not judged
+    PASS: the late and early views at slow typical fast are within 10 ps of the routed block under sign-off's derate with no setup or hold figure optimistic, and so is their clock-to-output without derate
+
+``make check-liberty-views-fault`` gave::
+
+    FAIL derated setup fb_in_data[9] rise: view 984.6 ps, block 1004.6 ps, off by -20.0 ps
+    FAIL derated clock-to-output-min fb_out_data[9] rise: view 407.5 ps, block 426.5 ps, off by -19.0 ps
+    With derate at the slow corner: 1440 figures, largest difference +0.2 ps (clock-to-output-max csr_rdata[14] fall)
+      setup and hold: 472 figures, mean +20.56 ps, most optimistic +37.56 ps (setup csr_araddr[10] fall)
+    472 setup and hold figures optimistic at the slow corner
+    PASS: the Liberty view check fails on a late and an early view with one arc moved by 20 ps, and on views without derate at slow typical fast
+
+Result
+~~~~~~
+
+The table gives the setup and hold optimism of the views under the
+documented derate, against the block under sign-off's derate, over 472
+figures a corner (a positive figure is optimistic). Before comes from
+``make check-liberty-views-fault`` (its views without derate), after from
+``make -j3 check-liberty-views``, both with the variables above on the
+rebuild's routed block.
+
+======  =========================================  ==================  ====================
+corner  before: mean, worst (port)                 after: mean, worst  before: over 10 ps
+======  =========================================  ==================  ====================
+SS      +20.56, +37.56 ps (setup csr_araddr[10])   +0.00, +0.00 ps     472
+TT      +15.49, +27.95 ps (setup csr_araddr[9])    -0.00, +0.00 ps     472
+FF      +12.73, +22.87 ps (setup csr_araddr[9])    +0.00, +0.00 ps     445
+======  =========================================  ==================  ====================
+
+Every figure in the comparison with derate came within 0.2 ps at SS and
+TT and 0.1 ps at FF, and the clock-to-output without derate within 0.2 ps.
+
+Open
+~~~~
+
+- The setup and hold arcs hold sign-off's 5% (10% on the memories). A chip
+  that derates cells by more gets delay arcs that follow it and setup and
+  hold arcs that do not.
+- The setup and hold arcs are timed by the same timer as the check's block
+  side, so for them too the check confirms the writing rather than an
+  independent model.
+- The arcs are still scalars at zero input slew, and the output slews are
+  still not compared (section Open above).
+- The run was on the rebuild's routed block before its change stage, not on
+  a final database. The release's hand-off views were written before this
+  change and keep setup and hold arcs without derate until ``make views``
+  writes them again from a final database.

@@ -1,6 +1,6 @@
 # Liberty view faults for the Liberty view check
 
-lassign $argv kind source target
+lassign $argv kind source target model
 set file [open $source]
 set text [read $file]
 close $file
@@ -39,6 +39,25 @@ switch $kind {
     }
     puts "fb_out_data\[9\] rising clock-to-output 20 ps shorter"
     set text [shift_table $text $table -20.0]
+  }
+  no-derate {
+    # Put back the model's setup and hold arcs, which carry no derate
+    set file [open $model]
+    set original [read $file]
+    close $file
+    set changed 0
+    foreach {block name} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;} $original] {
+      set model_start [string first $block $original]
+      set model_end [string first "\n    \}\n" $original $model_start]
+      set start [string first "pin(\"$name\")" $text]
+      set end [string first "\n    \}\n" $text $start]
+      if {$start < 0 || $end < 0} { error "no input $name in $source" }
+      set input [string range $original $model_start $model_end]
+      if {[string range $text $start $end] ne $input} { incr changed }
+      set text [string replace $text $start $end $input]
+    }
+    if {!$changed} { error "$source already holds the setup and hold arcs of $model" }
+    puts "[file tail $source]: setup and hold arcs of $changed inputs as written without derate"
   }
   default { error "unknown fault $kind" }
 }
