@@ -122,17 +122,31 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/5_1_grt.odb
 # The change stage writes the eco variant's 6_0_eco.odb, its routing stage
 # 6_1_fill.odb, from which the finishing stage reports, extracts and streams
 # out.
+# The flow's run target does not time its script, so the time and peak
+# memory of these stages are appended to their logs as the flow's own are.
+stage_time = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+  -a -o $(LOGS)/$(1).log
+
 $(ECO_RESULTS)/6_0_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	@mkdir -p $(ECO_RESULTS)
-	$(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_extract.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_extract
-	$(ORFS_ROUTE) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
+	$(call stage_time,eco_extract) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_extract.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
+	  RUN_LOG_NAME_STEM=eco_extract
+	$(call stage_time,eco) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route $(ECO_RESULTS)/6_0_eco.odb
-	$(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_route.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_route
+	$(call stage_time,eco_route) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_route.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
+	  RUN_LOG_NAME_STEM=eco_route
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds
+
+# Time, peak memory and database hash of each stage, from its log
+.PHONY: stage-table
+stage-table:
+	@python3 $(FLOW_HOME)/util/genElapsedTime.py -d $(LOGS) $(BUILD)/logs/asap7/pcu/eco
+	@for db in 6_0_eco 6_1_fill 6_final; do \
+	  printf "%-25s %s\n" $$db "$$(sha1sum $(ECO_RESULTS)/$$db.odb 2>/dev/null | cut -c1-20)"; done
 
 # Trial clock tree on the placed block, for example
 # make clock-tree-trial TRIAL_ARGS='-sink_clustering_enable -buf_list BUFx16f_ASAP7_75t_SL'
