@@ -331,12 +331,8 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup on the tree
-# Hold waits for global route's parasitics. With the placement estimate the
-# closure pass put 2,872 hold buffers in here and global route 431 more; the
-# rebuild's tree stage stopped after 212, and global route then needed 802
-# for the whole block.
-repair_timing_helper -setup
+# Repair setup and hold on the tree
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
