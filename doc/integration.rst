@@ -190,9 +190,9 @@ Scan
 Each instance has eight scan chains on the north edge (`scan_in[7:0]`,
 `scan_out[7:0]`), of 1,747 or 1,748 flops each, each port with a buffer of
 its own beside the pin.
-Every chain begins in the core domain. Chain 5 ends in the control domain,
-which it enters through one lockup latch. The four flops of each reset
-synchronizer are on no chain.
+Every chain begins in the core domain. Chains 4 to 7 end in the control
+domain, which each enters through one lockup latch. The four flops of each
+reset synchronizer are on no chain.
 
 For shift, hold `scan_mode` and `scan_en` high and drive both clock ports
 from one 100 MHz source. In functional mode tie both low. The block allows

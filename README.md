@@ -45,6 +45,25 @@ finishing stage and `signoff run` were not completed in the session
 (runs/rebuild.rst). The release figures below hold for the release
 databases.
 
+### Toward release 1.0.1
+
+A clean `make signoff` must rebuild the signed-off block within a session.
+The changes so far, recorded with their runs in runs/turnaround.rst and
+not yet carried through a clean release run:
+
+- Detailed routing runs on 10 threads. Its memory follows the windows that
+  the router holds per batch, not its threads; the first iteration reached
+  30% in 6 min 45 s on 10 threads against 12 min 14 s on 6, at 28.6 GB.
+- `make signoff` runs `signoff run --release --record` beside three groups
+  of own checks, and `make ci` runs the source checks beside the flow
+  (CI 34 min 14 s on a busy machine, against 39 min).
+- Every scan chain begins in the core domain, far leaves of the register
+  tree get a tap buffer fed by arrival, the flow repairs the scan inputs'
+  hold 30 ps early, and the change stage slows cells by threshold before it
+  adds any, so that the change stage needs no new wires in the usual case.
+- The Liberty views' setup and hold arcs are timed under sign-off's derate,
+  and doc/integration.rst says how a chip derates the views.
+
 ## RTL freeze
 
 The RTL was frozen at 85ca683 and changed once since, at 9c1e397, for the
@@ -120,8 +139,9 @@ Icarus Verilog.
 | `make clock-tree-trial TRIAL_ARGS=...` | one trial clock tree on the placement, as in runs/clock_tree.rst |
 | `make check-lanes-range`, `check-survivors`, `check-constant-registers` | the rate at LANES 4, 5 and 6, the equivalent survivors' triggers, and the proof of the register synthesis removes as constant |
 | `make views`, `check-views`, `check-views-fault` | the hand-off views from the final database, read back by OpenROAD, OpenSTA and KLayout, and their damaged copies |
-| `make signoff` | the flow to GDS, `signoff run` and every own check with its fault case, ending with a summary in which only SIGNOFF PASS and passing checks count |
-| `make ci` | tables, function, the reset, rate, survivor and constant-register checks and their faults, ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
+| `make signoff` | the flow to GDS, then `signoff run --release --record` beside three groups of own checks with their fault cases, ending with a summary (each step's seconds) in which only SIGNOFF PASS and passing checks count |
+| `make stage-table` | each stage's time, peak memory and database hash, from its log |
+| `make ci` | tables, function, the reset, rate, survivor and constant-register checks and their faults, beside ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
 
 The full sign-off run is `signoff run signoff/pcu.toml --out build/signoff/full`
 after `make final` (about 30 minutes on 6 jobs). From synthesis the flow
@@ -129,8 +149,10 @@ took about three and a half hours on the machine of the release:
 detailed routing 80 minutes and 41 GB on 6 threads, and the change stage's
 detailed route 44 minutes and 40 GB. On the 2.0 GHz machine of the rebuild,
 the stages before detailed routing took 1 h 45 min and detailed routing
-3 h 14 min (runs/rebuild.rst). Keep nothing large beside either. Pass `-D build=...` when the flow ran with
-another `BUILD`.
+3 h 14 min (runs/rebuild.rst). Detailed routing now runs on 10 threads,
+since its memory follows the block's area rather than its threads
+(runs/turnaround.rst). Keep nothing large beside it. Pass `-D build=...`
+when the flow ran with another `BUILD`.
 
 ## Closed and open
 
@@ -149,17 +171,21 @@ final block (runs/liberty_views.rst). signoff/pending is empty.
 
 Open, and weaknesses that stand without a pending row:
 
-- The hold repair of the change stage follows from the control clock trim,
-  which runs after the last hold repair of the tree and global route
-  stages. Chain 5 begins in the control domain; beginning each chain in the
-  core domain in the stitching script would remove the cause in a new pass.
+- Hold cells: about 5,000 to 5,700 in every pass, 95% of them on scan
+  inputs whose launching flop hangs on another clock leaf. The chains are
+  stitched before the tree is built; stitching again by leaf after it was
+  not done (runs/turnaround.rst).
+- The change stage's detailed route, where new cells are needed, still
+  routes the whole block; routing only the changed nets was not done.
 - Memory paths rest on the kit's typical-only fakeram timing views, and
   power and IR drop on the memories' assumed power, so those figures are
   estimates (sign-off's notes).
-- The Liberty views' output arcs come from the same timer as the check's
-  block side, so for clock-to-output the check confirms the writing rather
-  than an independent model; their setup and hold arcs are scalars at zero
-  input slew and are not derated (runs/liberty_views.rst).
+- The Liberty views' arcs come from the same timer as the check's block
+  side, so the check confirms the writing rather than an independent model.
+  Their setup and hold arcs are scalars at zero input slew and hold the 5%
+  derate, which a chip that derates by more must cover by flat timing
+  (runs/liberty_views.rst). The views of release 1.0 still have underated
+  setup and hold arcs; the new writer was run on the rebuild's routed block.
 - The rtl check rests 61 of 43,336 compare points, the five product[23]
   bits among them, on random cycles rather than a proof;
   `make check-constant-registers` proves that sum_row[23] is 1 from the
