@@ -59,7 +59,7 @@ define write_stamp
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call write_stamp, cat $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/*.sdc flow/synth_memories.tcl; \
+	$(call write_stamp, cat $(sort $(wildcard $(RTL_DIR)/*.sv)) constraints/*.sdc flow/synth_memories.tcl flow/keep_top_bit.v; \
 	  $(synth_config); echo '$(DONT_USE)'; yosys -V)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
@@ -220,11 +220,13 @@ ci-flow-checks:
 # SIGNOFF PASS and a passing check count. The sign-off tool and three groups
 # of checks run side by side, each group in order, since the checks of a
 # group share intermediate files. Every step runs even after an earlier one
-# fails. The sign-off tool writes its figures to runs/signoff.csv.
+# fails. The sign-off step compares its figures with the record in
+# runs/signoff.csv; the tool writes that record only in a run of its own
+# (make signoff-record), never together with --release.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_LOGS = $(BUILD)/signoff/summary
 SIGNOFF_JOBS ?= 6
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_RTL_CHECKS = check-tables check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
   check-survivors check-constant-registers check-constant-registers-fault
 SIGNOFF_LAYOUT_CHECKS = check-floorplan check-floorplan-fault check-chains check-chains-fault \
@@ -254,7 +256,7 @@ signoff-layout-checks:
 signoff-view-checks:
 	@$(call signoff_checks,$(SIGNOFF_VIEW_CHECKS))
 
-.PHONY: signoff signoff-summary
+.PHONY: signoff signoff-summary signoff-record
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
@@ -262,6 +264,10 @@ signoff:
 	@$(call signoff_step,flow,$(MAKE) --no-print-directory final)
 	@$(MAKE) --no-print-directory -j 4 signoff-steps
 	@$(MAKE) --no-print-directory signoff-summary
+
+# Write the record of figures, runs/signoff.csv, from the built block
+signoff-record:
+	signoff run signoff/pcu.toml -D build=$(BUILD) --out $(BUILD)/signoff/record -j $(SIGNOFF_JOBS) --record
 
 signoff-summary:
 	@echo "Sign-off summary of $(BUILD)"

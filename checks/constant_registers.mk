@@ -1,10 +1,12 @@
-# Registers that synthesis removes as constant
+# Registers that synthesis would remove as constant
 
-# Synthesis removes sum_row[23] of the 12 x 12 Booth multipliers, whose next
-# state is 1 whatever the operands, and signoff's rtl check then gives the
-# RTL register a free value and reports product[23] unmatched. This proves on
-# the RTL that the register holds 1 from the first clock edge on, for every
-# operand. The fault case asks the same of sum_row[22], which is not constant.
+# Bit 23 of the 12 x 12 Booth multipliers' sum row is 1 whatever the
+# operands. Synthesis would replace the five registers by that constant, so
+# flow/synth_memories.tcl loads the bit from a tie cell instead and the
+# registers keep their RTL names. This proves on the RTL that the register
+# holds 1 from the first clock edge on, for every operand, which is what makes
+# the tie cell the same next state. The fault case asks the same of
+# sum_row[22], which is not constant.
 CONSTANT_OUT = $(BUILD)/checks/constant_registers
 
 constant_proof = mkdir -p $(CONSTANT_OUT); \

@@ -42,10 +42,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains by the flow after synthesis"
 
-[[retimed]]
-registers = ["u_covar.g_multiplier[*].u_mul.sum_row[23]", "u_givens.u_mul_re.sum_row[23]", "u_givens.u_mul_im.sum_row[23]"]
-reason = "synthesis recodes these registers as the constant 1: bit 23 of the 12 x 12 Booth multiplier's sum row is 1 for every operand, since only the sign offset reaches it, and Yosys replaces a flop whose next state is constant by that constant (make check-constant-registers proves the next state)"
-
 [[allow]]
 what = "unread_input"
 names = ["csr_wdata", "csr_awaddr", "csr_araddr", "csr_wstrb"]
