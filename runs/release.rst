@@ -178,3 +178,74 @@ Sign-off's lines of that run::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.0.1, first run at commit 0f5c428
+------------------------------------------
+
+`git clone` of 0f5c428 into a folder beside the locked limits, build/
+linked to a new empty folder under /var/cache, then `make signoff` on a
+15-core 2.0 GHz 48 GB machine, started 14:41 UTC. The flow step rebuilt
+every stage from synthesis and passed in 13,343 s (3 h 42 min). The stage
+logs gave (elapsed seconds, database sha1's first hex digits):
+
+==============  =======  ===========  ==========================================
+stage           seconds  sha1         what the log says
+==============  =======  ===========  ==========================================
+synthesis to    5,460    n/a          1 h 31 min in all
+global route
+4_1_cts         1,525    6bead8       4,997 hold cells, hold +9.90 ps against
+                                      the 10 ps margin, setup +13.94 ps
+5_1_grt         1,866    f5acce       382 more hold cells, setup +30.18 ps,
+                                      hold +10.01 ps, 20.53% used, no overflow
+5_2_route       6,716    n/a          0 violations, 1 h 39 min 33 s after pin
+                                      access on 10 threads, peak 41.5 GB
+                                      (42.5 GB resident)
+eco             374      n/a          hold +3.97 ps, setup +25.35 ps on the
+                                      extracted block, no cell added
+eco_route       27       aec98f       6_0_eco and 6_1_fill equal
+6_report        804      f57e65       6_final
+==============  =======  ===========  ==========================================
+
+The placed databases from 3_5 on differ from Run A's (runs/turnaround.rst)
+at the same inputs and thread counts by the orientation of one inverter
+(u_orth.g_lane[2].u_second._3075_), so detailed placement does not repeat
+bit for bit and every later hash differs between the two runs.
+
+The sign-off step stopped at once: "SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of its own". The tool refuses
+--release and --record in one run, which the Makefile passed together, so
+the whole `make signoff` (4 h 42 min 16 s) ended with the sign-off step
+failed and all 27 own steps passed. `make signoff` now passes --release
+alone and `make signoff-record` writes the record in a run of its own.
+
+`signoff run --release -j 6` by hand in the same checkout on the same
+database (62.6 min) gave::
+
+    SIGNOFF FAIL pcu: 28 passed; failed: rtl
+
+The record check compared all 20 figures with runs/signoff.csv of release
+1.0 and found each within 2%. rtl stopped with an error: "nothing behind
+[[retimed]] changed in the random cycles", the points being product[23] of
+the five 12 x 12 Booth multipliers, which read the five sum_row[23]
+registers that synthesis recoded as the constant 1. A second `--only rtl`
+on the same block gave the same error (812 s). Release 1.0's block had
+passed with the same entry, its random runs having reached the points.
+
+Figures of that run (sign-off's report, the own checks' logs):
+
+- setup +25.4 ps SS, +136.4 ps TT, +180.9 ps FF; hold +2.9 ps FF,
+  +14.3 ps TT, +24.2 ps SS;
+- power 94.46 mW, IR drop 0.98% and 0.84% of the two rails;
+- coverage 1,451 of 1,451 lines, 527 of 527 branches; mutants 28 of 30 and
+  19 of 20;
+- clk_core at SS mean 270.1 ps (244.4 to 310.1 ps, skew 65.7 ps), at FF
+  183.6 ps (164.8 to 218.3 ps, skew 53.5 ps); clk_ctrl mean 275.1 ps SS,
+  164.9 ps FF;
+- abutment setup +419.4 / +645.6 ps, hold +118.0 / +49.5 ps (SS / FF);
+  Liberty views within 0.2 ps of the block; SLVT 23.79% of 139,473 placed
+  cells; 54.70% utilization routed.
+
+The fix, in the next release run: flow/synth_memories.tcl loads sum_row[23]
+of those five multipliers from a tie cell (flow/keep_top_bit.v), so that
+synthesis keeps the registers by their RTL names, and the [[retimed]]
+entry is removed (runs/rtl_check.rst).

@@ -96,3 +96,35 @@ constant.
 
 Not checked here: the four rsqrt `sum_row` bits that synthesis removes in
 the same way, which cause no failing point and are not listed.
+
+Registers kept by name (release 1.0.1)
+--------------------------------------
+
+The first release 1.0.1 run (runs/release.rst) failed rtl with an error:
+"nothing behind [[retimed]] changed in the random cycles", the points being
+the five product[23] bits. They read a register whose value is 1 from the
+first clock edge on, so no random run can change them, and the entry could
+only pass while the check took its random runs as enough. Release 1.0 had
+passed with it.
+
+The check's other setting is now used: the registers keep their names.
+flow/synth_memories.tcl maps the five sum_row registers (asserting that it
+finds exactly five, 24 bits wide) so that a tie cell loads bit 23
+(flow/keep_top_bit.v). Synthesis cannot see through the tie cell, so
+opt_dff keeps the flop, and its next state is the RTL's, the constant 1
+that `make check-constant-registers` proves. The [[retimed]] entry is
+removed. Synthesis of RTL 9c1e397 at 496463c: 5 more flops and 5 more tie
+cells, area 22,968.7 um2 (22,988.4 before; the product bits' logic is no
+longer folded with the constant).
+
+`signoff run --only rtl -D build=... --out .../rtl -j 4` on that synthesis
+(1_synth.odb standing in for the final database, 835 s)::
+
+    PASS  rtl          7 of 7 items passed, 835 s
+      note: compared only with scan_en = 0, scan_mode = 0
+      note: not a full proof: 41 of 43354 compare points rest on 20000
+        random cycles (u_covar.cur_vector[83], u_covar.cur_vector[84],
+        u_covar.cur_vector[85] and 38 more)
+
+The product[23] bits are no longer among the points that rest on random
+cycles. The check on the routed block is part of the release run.

@@ -196,3 +196,9 @@ functional inputs. The chains are stitched by place before the tree is
 built, so neighbours on a chain are on different leaves and see the
 skew between them. Stitching again by leaf after the tree would remove
 most of these cells; it was not done.
+
+Detailed routing of the same run (`make final`, 10 threads) took
+1 h 39 min 41 s, against 3 h 14 min on 6 threads in the rebuild, and
+peaked at 41.2 GB. Its change stage closed hold with one threshold swap
+and added no cell and no wire. The logs of this run were lost with the
+machine; these figures are the ones noted from them at the time.
