@@ -8,10 +8,10 @@ exactly one register, so the stream crosses the row by abutment without a
 wire of the chip's own. Each instance has its own AXI4-Lite port, result
 stream, clocks, resets and scan chains, all on its north and south edges.
 
-The block is signed off as release 1.0 (see the README). Every figure below
-comes from the release runs of `make signoff` on the eco pass's database
-(runs/closure.rst, runs/release.rst), made from RTL 9c1e397 at LANES = 3,
-except where a line names another run. The IR drop rests
+The block is signed off as release 1.0.1 (see the README). Every figure below
+comes from the release 1.0.1 run, `make signoff` from a clean checkout of
+496463c with an empty build folder (runs/release.rst), RTL 9c1e397 at
+LANES = 3, except where a line names another run. The IR drop rests
 on the memories' assumed power and every memory path on the memories'
 typical-only timing views, so those figures are estimates.
 
@@ -46,15 +46,15 @@ hold uncertainty.
    * - row pitch
      - 183.600 um
    * - forwarded stream setup, SS and FF
-     - +417.1 ps, +645.1 ps
+     - +411.2 ps, +641.6 ps
    * - forwarded stream hold, SS and FF
-     - +138.6 ps, +66.0 ps
+     - +160.0 ps, +73.4 ps
 
 Take the row pitch from the LEF's SIZE.
 
 The forward path into a neighbour has almost no wire, so its hold margin is
 what the chip may spend on clock skew between two neighbours. The clock of
-the east instance may reach its port registers up to 66 ps after that of the
+the east instance may reach its port registers up to 73 ps after that of the
 west instance at FF before the stream fails hold. Feed the four instances'
 `clk_core` pins from one balanced branch to keep well inside that.
 
@@ -124,33 +124,34 @@ arrival at TT, where the check does not run.
      - Earliest to latest sink (ps)
    * - `clk_core`
      - SS
-     - 271.9
-     - 249.2 to 310.1
+     - 273.9
+     - 248.1 to 301.9
    * - `clk_core`
      - TT
      - 214.3
      - not measured
    * - `clk_core`
      - FF
-     - 185.4
-     - 167.6 to 219.8
+     - 187.1
+     - 166.2 to 214.0
    * - `clk_ctrl`
      - SS
-     - 274.8
-     - 268.8 to 277.7
+     - 274.4
+     - 271.7 to 276.6
    * - `clk_ctrl`
      - TT
      - 226.7
      - not measured
    * - `clk_ctrl`
      - FF
-     - 165.1
-     - 159.0 to 168.2
+     - 163.8
+     - 160.9 to 166.4
 
 Each memory clock pin has a buffer of its own and arrives with the
 registers. The control clock's root chain is trimmed at SS, so `clk_ctrl`
-arrives 2.9 ps after `clk_core` there and 20.3 ps before it at FF. The TT
-figures are from the first full pass's sign-off run.
+arrives 0.5 ps after `clk_core` there and 23.3 ps before it at FF. The TT
+figures are from the first full pass's sign-off run; the release run's
+check measures SS and FF only.
 
 Resets
 ------
@@ -188,7 +189,7 @@ Scan
 ----
 
 Each instance has eight scan chains on the north edge (`scan_in[7:0]`,
-`scan_out[7:0]`), of 1,747 or 1,748 flops each, each port with a buffer of
+`scan_out[7:0]`), of 1,748 or 1,749 flops each, each port with a buffer of
 its own beside the pin.
 Every chain begins in the core domain. Chains 4 to 7 end in the control
 domain, which each enters through one lockup latch. The four flops of each
@@ -200,7 +201,7 @@ from one 100 MHz source. In functional mode tie both low. The block allows
 
 At the chip you can either take all 32 chains to the tester or to a
 compressor, or join chain k of each instance to chain k of its east
-neighbour, which gives eight chains of about 6,990 flops.
+neighbour, which gives eight chains of about 6,995 flops.
 When you join them, put a lockup latch on the launching instance's clock
 between `scan_out[k]` and the neighbour's `scan_in[k]`. The block's scan
 inputs assume data no earlier than the instance's own mean clock arrival,
@@ -318,12 +319,12 @@ timing checks, exempt each instance::
     set_timing_derate -late 1.0 -cell_check [get_cells u_pcu]
 
 Used this way, the views give the setup, hold and clock-to-output of the
-block timed flat under sign-off's derate. On the rebuild's routed block
+block timed flat under sign-off's derate. On the release 1.0.1 block
 every port figure of the views came within 0.2 ps of the block at SS, TT
 and FF, and no setup or hold figure was optimistic (Liberty views against
 the routed block, section Derated setup and hold). A chip that applies no
 derate gets the block's clock-to-output and a setup and hold that are
-pessimistic by the derate's share, 20.6 ps on average at SS.
+pessimistic by the derate's share, 21.7 ps on average at SS.
 
 The setup and hold arcs hold 5% and do not follow another derate. If your
 chip derates cells by more, the views' setup and hold are optimistic by the

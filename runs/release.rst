@@ -1,9 +1,10 @@
 Release run
 ===========
 
-Release 1.0 is signed off by one `make signoff` from a clean checkout, which
-builds the block to GDS (the change stage included), runs `signoff run` with
---record and every own check with its fault case, and ends with a summary.
+Each release is signed off by one `make signoff` from a clean checkout, which
+builds the block to GDS (the change stage included), runs `signoff run`
+(with --record for release 1.0, with --release for 1.0.1) and every own
+check with its fault case, and ends with a summary.
 
 First release run, commit 5fe494f
 ---------------------------------
@@ -249,3 +250,183 @@ The fix, in the next release run: flow/synth_memories.tcl loads sum_row[23]
 of those five multipliers from a tie cell (flow/keep_top_bit.v), so that
 synthesis keeps the registers by their RTL names, and the [[retimed]]
 entry is removed (runs/rtl_check.rst).
+
+Release 1.0.1 run, commit 496463c
+---------------------------------
+
+`git clone` of 496463c into a folder beside the locked limits, build/
+linked to a new empty folder under /var/cache, then `/usr/bin/time -v make
+signoff` on a 15-core 2.0 GHz 48 GB machine, started 20:47 UTC. The flow step
+rebuilt every stage from synthesis. For its first two hours the machine
+also ran this commit's checks beside it: sign-off's rtl check on a
+synthesis of the same RTL (4 jobs, 14 min), the CI source checks (14 min)
+and the CI checks after global placement on a copy of this run's
+3_3_place_gp.odb (10 min). Those runs slowed synthesis to global route,
+which took 7,062 s (1 h 57 min 42 s) against 1 h 31 min in the first run at 0f5c428.
+
+`make stage-table` (elapsed seconds, peak MB, first 20 hex digits of the
+database's sha1)::
+
+    build/pcu/logs/asap7/pcu/base
+    Log                        Elapsed/s Peak Memory/MB  sha1sum .odb [0:20)
+    1_1_yosys_canonicalize            10            154 174b8867718beba70595
+    1_2_yosys                        340            623 dc5e779fd30cb59e3704
+    1_synth                           39            989 8a18c2c1edf58aaebc6b
+    2_1_floorplan                    393           1405 7179c07b75e5646be1f3
+    2_2_floorplan_macro               33            872 7179c07b75e5646be1f3
+    2_3_floorplan_tapcell             29            798 43abe346c0a46075ca11
+    2_4_floorplan_pdn                 32            951 224e87e823f998202dbf
+    3_1_place_gp_skip_io              27            804 224e87e823f998202dbf
+    3_2_place_iop                     25            886 224e87e823f998202dbf
+    3_3_place_gp                     937           2449 1c2229b07f3ec424e7dd
+    3_4_place_resized                485           1734 9f6cc6f05bd1b583ac2c
+    3_5_place_dp                     449           1971 fb4b4956dd7d5eadaa1c
+    4_1_cts                         1858           2946 9dff80e7cb937c4813c6
+    5_1_grt                         2405           4383 06ea18b3a359272e781a
+    5_2_route                       7076          42172 1820f65667c67d812947
+    5_3_fillcell                      31           1303 f6d1473cfa19a2e79821
+    eco                              439           3880                  N/A
+    eco_extract                      115           1351                  N/A
+    eco_route                         36           1380                  N/A
+    Total                          14759          42172                     
+    build/pcu/logs/asap7/pcu/eco
+    Log                        Elapsed/s Peak Memory/MB  sha1sum .odb [0:20)
+    6_1_merge                         48           1047                  N/A
+    6_report                        1066           4957                  N/A
+    Total                           1114           4957                     
+    6_0_eco                   3add237ba3a6c0b2fddb
+    6_1_fill                  3add237ba3a6c0b2fddb
+    6_final                   cb13b03200c72dbb8966
+
+Synthesis gave the same 1_synth.odb as a separate synthesis of the same
+commit (8a18c2...), with the five kept registers and their tie cells. What
+the later logs say (flow timing with the slow and fast corners loaded;
+hold cells counted as cells named hold* in each database by an odb script):
+
+==============  ==========================================================
+stage           result
+==============  ==========================================================
+4_1_cts         5,182 hold cells; setup +11.11 ps, hold +9.59 ps against
+                the 10 ps margin
+5_1_grt         336 more hold cells (5,518 in all); setup +30.66 ps,
+                hold +10.01 ps, 20.58% used, no overflow
+5_2_route       0 violations; 1 h 57 min 56 s on 10 threads, 1 h 44 min
+                54 s after pin access; router peak 42.2 GB, 43.2 GB
+                resident
+eco             on the extracted block: setup +15.52 ps, hold +3.82 ps;
+                no end point below 0, no cell added or slowed; SLVT from
+                28.95% back to 23.21% by swaps to LVT, setup +15.55 ps
+eco_route       6_0_eco and 6_1_fill equal (3add23...)
+6_report        6_final (cb13b0...)
+==============  ==========================================================
+
+The flow step took 15,906 s (4 h 25 min 6 s). Synthesis to global route
+took 7,062 s, against 5,460 s in the first run at 0f5c428 on an idle
+machine; the tree stage (1,858 against 1,525 s) and global route (2,405
+against 1,866 s) shared the machine with the checks above. Detailed
+routing, with nothing beside it, took 7,076 s against 6,716 s.
+
+The summary::
+
+    Sign-off summary of build/pcu
+    PASS   flow                              15906 s  cp /var/cache/pcu/rel2/src/build/pcu/results/asap7/pcu/eco/6_1_merged.gds /var/cache/pcu/rel2/src/build/pcu/results/asap7/pcu/eco/6_final.gds
+    PASS   signoff-run                        4114 s  SIGNOFF PASS pcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS   check-tables                          0 s  python3 rtl/gen_tables.py | cmp - rtl/pcu_tables_pkg.sv
+    PASS   check-reset-x                        29 s  PASS: no output is unknown in the 200 idle cycles after reset, payloads only while not valid
+    PASS   check-reset-x-fault                  26 s  PASS: the reset check fails when the write response has no reset
+    PASS   check-lanes-range                   360 s  PASS: segment_cycles x lanes is at most 49152 at LANES = 4, 5, 6
+    PASS   check-lanes-range-fault              15 s  PASS: the rate check fails when the limit is below the measured figure
+    PASS   check-survivors                     555 s  PASS: no run meets a trigger, and each of 4 forced triggers is caught
+    PASS   check-constant-registers              0 s  PASS: sum_row[23] of the 12 x 12 Booth multiplier is 1 from the first clock edge on
+    PASS   check-constant-registers-fault        1 s  PASS: the proof fails on sum_row[22], which is not constant
+    PASS   check-floorplan                      51 s  Floorplan check: 0 failures
+    PASS   check-floorplan-fault               218 s  PASS: the floorplan check fails on the damaged floorplan
+    PASS   check-chains                         15 s  PASS: 8 chains of 1748 to 1749 flops (0.06% apart), every scan flop on exactly one
+    PASS   check-chains-fault                   22 s  PASS: the chain check fails on the faulty chains
+    PASS   check-scan-flush                    576 s  PASS: all 8 chains flush, 1748 to 1749 flops
+    PASS   check-scan-flush-fault              515 s  PASS: the flush fails on the broken chains
+    PASS   check-slvt                           10 s  PASS: SLVT is 23.212% of 139480 placed cells, within 25%
+    PASS   check-slvt-fault                     44 s  PASS: the SLVT check fails one cell above the limit and passes at it
+    PASS   check-clock-tree                    430 s  PASS: clk_core and clk_ctrl within 350 ps of insertion and 80 ps of skew at slow and fast
+    PASS   check-clock-tree-fault              144 s  PASS: the clock tree check fails on a memory clock pin behind ten buffers
+    PASS   check-abutment                      604 s  PASS: every fb_out_ pin meets its fb_in_ twin, and the forwarded stream meets setup and hold at slow and fast
+    PASS   check-abutment-fault                308 s  PASS: the abutment check fails on a moved pin and on a slow stream wire
+    PASS   check-liberty-views                2227 s  PASS: the late and early views at slow typical fast are within 10 ps of the routed block under sign-off's derate with no setup or hold figure optimistic, and so is their clock-to-output without derate
+    PASS   check-liberty-views-fault            35 s  PASS: the Liberty view check fails on a late and an early view with one arc moved by 20 ps, and on views without derate at slow typical fast
+    PASS   views                               275 s  -rw-r--r-- 1 root root      1834 Dec 25 02:04 build/pcu/views/pcu_view_top.v
+    PASS   check-views                        1591 s  PASS: every hand-off view reads back and matches the routed block
+    PASS   check-views-fault                   469 s  PASS: every view check fails on its damaged view
+    Open items in signoff/pending:
+    PASS: SIGNOFF PASS and every own check passed
+
+Sign-off's lines of that run::
+
+    signoff 1.6d: pcu (block, asap7); logs in /var/cache/pcu/rel2/build/pcu/signoff/full
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 126 s
+    PASS  placement    4 of 4 items passed, 130 s
+    PASS  design       14 of 14 items passed, 144 s
+    PASS  structure    7 of 7 items passed, 145 s
+    PASS  grid         7 of 7 items passed, 203 s
+    PASS  bench        14 of 14 items passed, 253 s
+    PASS  coverage     8 of 8 items passed, 362 s
+    PASS  crossings    4 of 4 items passed, 364 s
+    PASS  equiv        6 of 6 items passed, 722 s
+    PASS  lvs          7 of 7 items passed, 943 s
+    PASS  electrical   13 of 13 items passed, 1628 s
+    PASS  macros       11 of 11 items passed, 1633 s
+    PASS  parasitics   3 of 3 items passed, 1638 s
+    PASS  slack        42 of 42 items passed, 1646 s
+    PASS  corners      11 of 11 items passed, 1647 s
+    PASS  rtl          7 of 7 items passed, 2162 s
+    PASS  exceptions   3 of 3 items passed, 2871 s
+    PASS  constrained  19 of 19 items passed, 2872 s
+    PASS  clocks       13 of 13 items passed, 2872 s
+    PASS  sdc          21 of 21 items passed, 2873 s
+    PASS  power        4 of 4 items passed, 3015 s
+    PASS  gatesim      20 of 20 items passed, 3235 s
+    PASS  routing      6 of 6 items passed, 3317 s
+    PASS  ir           2 of 2 items passed, 3800 s
+    PASS  mutants      2 of 2 items passed, 4004 s
+    PASS  drc          3 of 3 items passed, 4092 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The whole `make signoff` took 5 h 56 min 55 s (`/usr/bin/time -v`), at a
+peak of 43.2 GB resident, against the 5 hours it aims at. The flow step took
+4 h 25 min 6 s, about 25 minutes more than on an idle machine because of the
+checks beside its first two hours. The steps after it took 1 h 31 min 49 s:
+the group of view checks was the longest, with check-liberty-views
+(2,227 s) and check-views (1,591 s) sharing the machine with the sign-off
+tool's 6 jobs (4,114 s). In the first run at 0f5c428 the sign-off tool
+stopped at once, so its groups of checks ran alone and took 60 minutes.
+The turnaround target is therefore missed by this run: to meet it the view
+checks must run beside the flow's last stages or split across groups, and
+the flow must run alone.
+
+Sign-off's record check compared the 20 figures with runs/signoff.csv of
+release 1.0 and found each within 2% (setup +15.6 ps against +31.4 ps, a
+difference of 1.7% of the period). Figures of the run:
+
+- setup +15.6 ps SS, +147.6 ps TT, +193.6 ps FF; hold +4.3 ps FF,
+  +10.7 ps TT, +21.5 ps SS (both modes);
+- power 94.33 mW at TT on the workload, IR drop 0.98% (VDD) and 0.84%
+  (VSS), both at u_fb_mem2;
+- coverage 1,451 of 1,451 lines and 527 of 527 branches; mutants 28 of 30
+  and 19 of 20;
+- rtl: 7 of 7 items, 41 of 43,343 compare points on random cycles, none of
+  them behind the kept registers;
+- clk_core at SS mean 273.9 ps (248.1 to 301.9 ps, skew 53.9 ps), at FF
+  187.1 ps (166.2 to 214.0 ps, skew 47.8 ps); clk_ctrl mean 274.4 ps SS,
+  163.8 ps FF, skew 4.9 and 5.5 ps;
+- abutment setup +411.2 / +641.6 ps, hold +160.0 / +73.4 ps (SS / FF);
+  Liberty views within 0.2 ps of the block under sign-off's derate, the
+  derate's mean share 21.7 ps at SS; SLVT 23.21% of 139,480 placed cells;
+  54.72% utilization routed; scan chains of 1,748 to 1,749 flops.
+
