@@ -64,6 +64,7 @@
       "+test=dr3",
       "+test=dr7",
       "+test=dr13",
+      "+test=abort_idle",
       "+test=regs"
     ]
   },

@@ -786,4 +786,6 @@ tone group is sent, and no write-back takes place in the cycle after.
 
 Each unit that holds a tone group's data gates its clock with a
 `pcu_clock_gate` whose enable is a register output that is high while the
-unit has work or work waiting at its input.
+unit has work or work waiting at its input. The MAC lanes clear their step
+state on the abort's flush and on reset, so the MAC array's gate also opens
+whenever either is asserted.

@@ -41,14 +41,19 @@ module pcu_mac_array #(
 
   localparam int STRIDE = lane_stride();
 
-  // Gate the clock of the banks, lanes and Y buffers
+  // Gate the clock of the banks, lanes and Y buffers. The lanes clear their
+  // step state on reset and flush, so the gate also opens at every edge where
+  // either acts, whatever the array held in the cycle before.
   logic clock_on;
+  logic gate_enable;
   logic gated_clk;
   logic work;
 
+  assign gate_enable = clock_on || flush || rst;
+
   pcu_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(clock_on),
+    .enable(gate_enable),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );

@@ -2227,6 +2227,105 @@ module pcu_tb;
     check_counters("after the fixed cases");
   endtask
 
+  // Aborts while the MAC array is idle
+
+  // Reset the core alone with nothing in flight, and start the next case from the identity basis
+  task automatic reset_core_idle(input string what);
+    assert_core_reset();
+    wait_core(8);
+    release_core_reset();
+    wait_core(RESET_SETTLES + 4);
+    check_status(0, 0, -1, what);
+    check_counters(what);
+    check_events(what);
+    initialize_basis();
+  endtask
+
+  // Send tone groups 0 to 7 over the stored bases and check every beat, the counters and DONE
+  task automatic checked_sounding(input logic [15:0] loading, input string what);
+    int s;
+    clear_events(4'b0011);
+    configure(2'd0, 4'hF, 7, loading);
+    arm(EXPECT_OKAY);
+    s = current_sounding;
+    push_tone_groups(s, 0, 7, 1'b0, 1'b0, 0);
+    wait_done(s, 3000, what);
+    check_events(what);
+    check_counters(what);
+    check_status(0, 0, -1, what);
+  endtask
+
+  // The array's clock is stopped when it holds no work, and an abort must still return every lane to its first
+  // entry. A lane that kept its place from the last tone group would take the wrong entries or none at all.
+  task automatic abort_idle_after(input int groups, input logic [15:0] loading);
+    logic [1:0] response;
+    int s;
+    string what;
+    if (groups == 1)
+      what = "abort after 1 tone group";
+    else
+      what = $sformatf("abort after %0d tone groups", groups);
+    note(what);
+
+    // run the tone groups to the end
+    configure(2'd0, 4'hF, groups - 1, 16'h0400);
+    arm(EXPECT_OKAY);
+    s = current_sounding;
+    push_tone_groups(s, 0, groups - 1, 1'b0, 1'b0, 0);
+    wait_done(s, 3000, what);
+    check_events(what);
+
+    // abort with nothing in flight
+    command(CMD_ABORT, EXPECT_OKAY, response);
+    wait_ctrl(4);
+    check_events($sformatf("%s, nothing in flight", what));
+    check_counters($sformatf("%s, nothing in flight", what));
+    check_status(0, 0, -1, $sformatf("%s, nothing in flight", what));
+
+    checked_sounding(loading, $sformatf("sounding after the %s", what));
+  endtask
+
+  task automatic run_abort_idle();
+    logic [1:0] response;
+    int s;
+    int dropped;
+    int skipped;
+    watchdog_cycles = 30000;
+    initialize_basis();
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_000F);
+
+    // one, two and five tone groups since the core reset
+    abort_idle_after(1, 16'h0400);
+    reset_core_idle("core reset before two tone groups");
+    abort_idle_after(2, 16'h0300);
+    reset_core_idle("core reset before five tone groups");
+    abort_idle_after(5, 16'h0600);
+
+    // drop tone group 4 in the orthonormalizer once the array has finished it
+    reset_core_idle("core reset before the late abort");
+    note("late abort");
+    configure(2'd0, 4'hF, 7, 16'h0400);
+    arm(EXPECT_OKAY);
+    s = current_sounding;
+    push_tone_groups(s, 0, 4, 1'b0, 1'b0, 0);
+    wait_sent(s, 4, 3000, "before the late abort");
+    dropped = dropped_count;
+    skipped = skipped_count;
+    command(CMD_ABORT, EXPECT_OKAY, response);
+    wait_for_event(EV_ENDED, 200, "late abort");
+    wait_quiet(300, 2000);
+    settle_closed("late abort");
+    if (snd_sent[s] != 4 || dropped_count - dropped != 1 || skipped_count - skipped != 3)
+      fail($sformatf("late abort: %0d sent, %0d dropped, %0d skipped, expected 4, 1 and 3", snd_sent[s],
+                     dropped_count - dropped, skipped_count - skipped));
+    check_events("late abort");
+    check_status(0, 0, -1, "late abort");
+    checked_sounding(16'h0500, "sounding after the late abort");
+
+    // read every basis back as a seed
+    checked_sounding(16'h0200, "sounding over the last write-backs");
+  endtask
+
   // A sounding over basis memories that were never initialized. The memories are taken to power up with every
   // byte equal to +basis_preload, which their simulation model must then do too. No sign-off run does this.
   task automatic run_uninitialized();
@@ -2682,6 +2781,7 @@ module pcu_tb;
       "dr3": run_dr3();
       "dr7": run_dr7();
       "dr13": run_dr13();
+      "abort_idle": run_abort_idle();
       "regs": run_regs();
       "uninitialized": run_uninitialized();
       default: fail($sformatf("unknown test %s", test));
