@@ -104,8 +104,10 @@ Clocks
 
 `clk_core` (1.0625 GHz) and `clk_ctrl` (531.25 MHz) come from one generator
 with aligned rising edges, and the block times the crossings between them
-as synchronous paths. Both must reach each instance in phase, within the
-block's 80 ps skew target.
+as synchronous paths. At each instance's pins either clock may arrive up to
+80 ps before or after the other. The functional constraints time every path
+between the two clocks with that offset added to the common uncertainty, so
+such a path has 108 ps of setup and 88 ps of hold uncertainty.
 
 The port budgets count from the mean clock arrival at the block's
 registers, so chip registers that talk to an instance must be balanced to

@@ -691,7 +691,9 @@ The logic budget follows from the SDFHx1 flip-flop at SS (clock to output
 10 ps of OCV on the unshared clock path and 40 ps of local skew, all divided
 by 1.05 for the 5% derate, leaves about 800 ps, of which 720 ps is allowed to
 logic and wire. A clock-gate enable has 70 ps less, because the gate's setup
-is larger and its clock arrives earlier. Each multiplier is therefore split
+is larger and its clock arrives earlier. A path between the two clocks has
+80 ps less, the offset that the chip may leave between them at the pins.
+Each multiplier is therefore split
 into two stages (partial products and tree, then the final adder), and the
 operand select of each MAC lane is registered inside the lane.
 
