@@ -162,7 +162,10 @@ Resets
 instance synchronizes them itself, so you may assert them at any time and
 release them without regard to the clocks. The path from each pin to its
 synchronizer is bounded to 470 ps inside the block, so that an assertion
-reaches both synchronizers of an instance within half a core period.
+reaches both synchronizers of an instance within half a core period. Hold
+each reset pin low for at least two cycles of its domain's clock. The edges
+at which a reset takes effect and ends are given in Possumhaw-PCU
+specification, section Clocks, resets and modes.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +176,9 @@ reaches both synchronizers of an instance within half a core period.
      - Aborts every sounding and basis initialization, empties the pipeline
        and the result stream (`res_tvalid` low), and clears the counters,
        events, received flags and armed settings. The memories and the
-       AXI4-Lite registers keep their contents. `fb_in_` is ignored and
-       `fb_out_valid` is low for the whole reset.
+       AXI4-Lite registers keep their contents. `fb_in_` is ignored while
+       the core is in reset, so `fb_out_valid` is low for that span, one
+       cycle later.
    * - control alone
      - Returns the AXI4-Lite registers to their reset values. Soundings
        that are alive finish with the settings that they copied at the arm.
@@ -183,7 +187,7 @@ reaches both synchronizers of an instance within half a core period.
        reset alone creates one. A command written while the core is in
        reset gets SLVERR.
 
-Because `fb_out_valid` is low during a core reset, a core reset of one
+Because `fb_out_valid` goes low in a core reset, a core reset of one
 instance cuts the stream for every instance east of it. Software on those
 instances then closes or aborts the sounding whose records were lost.
 

@@ -59,7 +59,7 @@ Ports
      - 1
      - core
      - east
-     - `fb_in_valid` one cycle later, 0 during a core reset
+     - `fb_in_valid` one cycle later, taken as 0 while the core is in reset
    * - `fb_out_data`
      - out
      - 64
@@ -182,18 +182,24 @@ half of a write is held. An address and data presented together are taken
 together in a cycle in which both readies are high. An address or data that
 arrives alone is taken and held, and the write is taken in the cycle in
 which the other half arrives. The response follows in the next control
-cycle, except for COMMAND and EVENT, whose response follows in the control
-cycle after the core has taken the request (two control cycles after the
-write). `csr_arready` is high while no read response is waiting. A read is
-taken when `csr_arvalid` and `csr_arready` are high, and the data follow in
-the next cycle. `csr_wstrb` selects the bytes
+cycle, except for COMMAND and EVENT, whose response follows two control
+cycles after the write, once the core has taken the request. During a core
+reset a COMMAND or EVENT write is answered at the same time, COMMAND with
+SLVERR and EVENT with OKAY. `csr_arready` is high while no read response is
+waiting. A read is taken when `csr_arvalid` and `csr_arready` are high, and
+the data follow in the next cycle. `csr_wstrb` selects the bytes
 written to a read-write register. COMMAND and EVENT act on the whole word
 whatever the strobes are.
 
-An access to an address that is not in the map, a write to a read-only
-register and a refused command get SLVERR. A read with SLVERR returns 0.
-During a control reset no ready or valid output is high, and an access
-presented in the first cycle after the reset ends is taken.
+Address bits 1 and 0 are ignored. An access to an address that is not in
+the map, a write to a read-only register and a refused command get SLVERR.
+A read with SLVERR returns 0.
+
+The readies are low while the control domain is in reset, from the second
+control edge after `rst_ctrl_n` falls until the fourth control edge after it
+rises. `csr_bvalid` and `csr_rvalid` can stay high up to the third control
+edge after the fall. An access presented in the first cycle after the reset
+ends is taken.
 
 Registers
 ---------
@@ -227,14 +233,15 @@ Registers
      - WO
      -
      - [2:0] 1 arm, 2 close, 3 abort, 4 basis initialization; other codes
-       get SLVERR. Reads return 0.
+       get SLVERR. Bits 31 to 3 are ignored. Reads return 0.
    * - 0x010
      - STATUS
      - RO
      -
      - [0] starting, [2:1] alive soundings, [3] initialization running,
-       [4] core in reset, [15:8] next tone group to start (0 once all have
-       started)
+       [4] core in reset, [15:8] next tone group to start, which keeps its
+       value when starting ends (last + 1 modulo 256, or the first tone group
+       not started after a close or abort)
    * - 0x014
      - EVENT
      - RW1C
@@ -272,10 +279,11 @@ Registers
      - [15:0] records stored
 
 CONFIG, LOADING and IRQ_ENABLE are control-domain registers, reset by
-`rst_ctrl_n`. STATUS, EVENT and the counters live in the core domain, are
+`rst_ctrl_n`. Their bits outside the fields read 0, and writes to them are
+ignored. STATUS, EVENT and the counters live in the core domain, are
 reset by `rst_core_n` and are read as they stand at the control edge that
-takes the read. The counters wrap at 2^16. A tone group counts as sent when
-its beat 2 is accepted.
+takes the read. The counters wrap at 2^16. SENT counts a tone group at the
+core edge after the one that takes its beat 2.
 
 Commands
 --------

@@ -87,7 +87,9 @@ tone-group order, `res_tready` high) the cycles between beat 0 of tone group
 49,152 / LANES, for every LANES from 3 to 6.
 
 A lone tone group, whose last record arrives while no other tone group is in
-flight or waiting to be sent and `res_tready` is high, has a fixed latency.
+flight or waiting to be sent, and after which no own-segment record arrives
+and no tone group starts until its beat 0 is taken, with `res_tready` high,
+has a fixed latency.
 It is counted from the core edge that samples that record on `fb_in_` to the
 edge that takes beat 0 on `res_`, and beats 1 and 2 follow in the next two
 cycles.
@@ -373,14 +375,24 @@ Take the elements of a basis as integers (2048 stands for 1.0) and form
 G_ij = sum over k of conj(q_ik) * q_jk for every pair of columns i <= j. The
 real and imaginary parts of G_ij must differ from 2^22 (real part, i = j)
 or from 0 (otherwise) by at most 16 x 2^11, that is, by 16 LSB of the
-element format. The bound holds for every basis written back by a sounding
-whose loading lies between 0x0200 and 0x1000, with any user mask, provided
-the basis it starts from met the bound too (the identity written by a basis
-initialization does). This covers every basis of the testbench's sustained
-workload and of a sounding at the reset loading. It is not claimed for
-soundings whose covariance or Y saturates, nor after a sounding outside the
-loading range, which can leave columns with errors of up to 2047 LSB that
-later soundings carry on.
+element format. The bound holds for soundings with random records whose
+loading lies between 0x0200 and 0x1000, with any user mask, provided the
+basis they start from met the bound too (the identity written by a basis
+initialization does). The testbench checks it on every such basis that it
+sees, among them those of the sustained workload and of a sounding at the
+reset loading. It is not claimed for soundings whose covariance or Y
+saturates, nor after a sounding outside the loading range, which can leave
+columns with errors of up to 2047 LSB that later soundings carry on.
+
+The bound does not hold when the active users send the same angles. After
+a basis initialization at LOADING 0x0400, with user mask 0xF and last tone
+group 0, a sounding in which all four users send the record
+0x000fc1c2cfd253a8 (segment 0, tone group 0, with each user's own user
+field) writes a basis with G_01 = (2,520, 36,573), 17.9 LSB from
+orthonormal. At LOADING 0x0200 the record 0x000e34bfd05fe31c gives
+30.7 LSB. Nothing saturates in either case. Single soundings from the
+identity with the same angles from every active user exceed 16 LSB at
+loadings 0x0200, 0x0280, 0x0300 and 0x0400.
 
 The basis memories hold no defined value after power-up, so you must run a
 basis initialization before the first sounding. A sounding over a basis that
@@ -497,9 +509,11 @@ own tone-group count for the sounding that it sends, so arming the next
 sounding never changes a tone group already started.
 
 A sounding is starting from its arm until its last tone group starts, or it
-is closed, aborted or reset. While it is starting, an own-segment record
-(segment field equal to the armed segment) whose user is active, whose tone
-group is at most the last and has not started yet is stored. Every other
+is closed, aborted or reset. A record belongs to the window of an arm when it
+is sampled on `fb_in_` at the core edge that takes the arm or later. While
+the sounding is starting, an own-segment record (segment field equal to the
+armed segment) whose user is active, whose tone group is at most the last
+and has not started yet is stored. Every other
 own-segment record is forwarded and counted as stray. Records of other
 segments are forwarded only. A second record for the same user and tone group
 before the start overwrites the first.
@@ -577,6 +591,10 @@ capture whatever the reset pins do. Every other
 register resets synchronously, because ASAP7's scan flip-flops have no
 asynchronous reset.
 
+Counted from the pins, a domain is in reset from the second rising edge of
+its clock after its reset pin falls until the fourth edge after the pin
+rises. Hold each reset pin low for at least two cycles of its domain's clock.
+
 .. list-table::
    :header-rows: 1
 
@@ -586,8 +604,10 @@ asynchronous reset.
      - aborts every sounding and basis initialization, empties the pipeline
        and the output stream (`res_tvalid` low), clears the counters, events,
        received flags and armed settings, and leaves the memories and the
-       registers of `pcu_csr` as they were. `fb_in_` is ignored and
-       `fb_out_valid` is low during the reset.
+       registers of `pcu_csr` as they were. `fb_in_` is ignored while the
+       core is in reset. `fb_out_valid` can stay high up to the third core
+       edge after `rst_core_n` falls, and is then low until one cycle after
+       the reset ends.
    * - control alone
      - returns the AXI4-Lite registers to their reset values. The alive
        soundings finish with their copied settings.

@@ -98,7 +98,7 @@ row says otherwise.
 | Liberty views | within 10 ps of the routed block | largest +0.1 ps SS, +0.2 ps TT, -0.1 ps FF under sign-off's derate, no setup or hold figure optimistic | check-liberty-views | met |
 | hand-off views | built by make, read back, each check failing on a damaged view | GDS, LEF, Liberty at SS/TT/FF, netlists, SPEF, stand-alone SDC and pin map built and read back; each check fails on its damaged view | views, check-views, check-views-fault | met |
 | sustained rate | segment_cycles x lanes <= 49,152 at LANES 3 to 6 | 49,146 (LANES 3), 49,148, 49,145, 49,152 | signoff bench, check-lanes-range | met |
-| orthonormality | 16 LSB | worst 7.62 LSB (workload), 3.40 LSB (reset loading) | signoff bench | met |
+| orthonormality | 16 LSB | worst 7.62 LSB (workload), 3.40 LSB (control reset test, with a sounding at the reset loading), both with random records at loadings 0x0200 to 0x1000; 17.9 LSB at 0x0400 and 30.7 LSB at 0x0200 when the active users send the same angles (specification, Orthonormality) | signoff bench | met for random records, not when the active users send the same angles |
 | testbench, coverage | every run passes, 90% | every run passes; 1,451 of 1,451 lines, 527 of 527 branches | signoff bench, coverage | met |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the survivors are equivalent, with assertions | signoff mutants, check-survivors | met |
 | four-state reset | no unknown control output | none unknown in 200 cycles | check-reset-x | met |
