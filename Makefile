@@ -217,9 +217,11 @@ ci-flow-checks:
 # Release sign-off
 # Build the block to GDS, then run the sign-off tool and every own check with
 # its fault case on the final database, and end with a summary in which only
-# SIGNOFF PASS and a passing check count. The sign-off tool and three groups
+# SIGNOFF PASS and a passing check count. The sign-off tool and four groups
 # of checks run side by side, each group in order, since the checks of a
-# group share intermediate files. Every step runs even after an earlier one
+# group share intermediate files. The Liberty views are written by the first
+# check of their group, so the step that lists every view comes last in the
+# other view group, long after they are written. Every step runs even after an earlier one
 # fails. The sign-off step compares its figures with the record in
 # runs/signoff.csv; the tool writes that record only in a run of its own
 # (make signoff-record), never together with --release.
@@ -232,17 +234,17 @@ SIGNOFF_RTL_CHECKS = check-tables check-reset-x check-reset-x-fault check-lanes-
 SIGNOFF_LAYOUT_CHECKS = check-floorplan check-floorplan-fault check-chains check-chains-fault \
   check-scan-flush check-scan-flush-fault check-slvt check-slvt-fault \
   check-clock-tree check-clock-tree-fault
-SIGNOFF_VIEW_CHECKS = check-abutment check-abutment-fault \
-  check-liberty-views check-liberty-views-fault views check-views check-views-fault
-SIGNOFF_CHECKS = $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_VIEW_CHECKS)
+SIGNOFF_LIBERTY_CHECKS = check-liberty-views check-liberty-views-fault
+SIGNOFF_VIEW_CHECKS = check-abutment check-abutment-fault check-views check-views-fault views
+SIGNOFF_CHECKS = $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_LIBERTY_CHECKS) $(SIGNOFF_VIEW_CHECKS)
 signoff_step = { echo "Running $(1)"; start=$$(date +%s); $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
   status=$$?; echo "$$status $(1) $$(( $$(date +%s) - start ))" >> $(SIGNOFF_LOGS)/status; \
   echo "Finished $(1) ($$status)"; tail -n 1 $(SIGNOFF_LOGS)/$(1).log; }
 signoff_checks = $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check) \
   $(if $(filter check-floorplan check-chains,$(check)),CHECK_ODB=$(ECO_RESULTS)/6_final.odb));)
 
-.PHONY: signoff-steps signoff-tool signoff-rtl-checks signoff-layout-checks signoff-view-checks
-signoff-steps: signoff-tool signoff-rtl-checks signoff-layout-checks signoff-view-checks
+.PHONY: signoff-steps signoff-tool signoff-rtl-checks signoff-layout-checks signoff-liberty-checks signoff-view-checks
+signoff-steps: signoff-tool signoff-rtl-checks signoff-layout-checks signoff-liberty-checks signoff-view-checks
 
 signoff-tool:
 	@$(call signoff_step,signoff-run,signoff run signoff/pcu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
@@ -253,6 +255,9 @@ signoff-rtl-checks:
 signoff-layout-checks:
 	@$(call signoff_checks,$(SIGNOFF_LAYOUT_CHECKS))
 
+signoff-liberty-checks:
+	@$(call signoff_checks,$(SIGNOFF_LIBERTY_CHECKS))
+
 signoff-view-checks:
 	@$(call signoff_checks,$(SIGNOFF_VIEW_CHECKS))
 
@@ -262,7 +267,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	: > $(SIGNOFF_LOGS)/status
 	@$(call signoff_step,flow,$(MAKE) --no-print-directory final)
-	@$(MAKE) --no-print-directory -j 4 signoff-steps
+	@$(MAKE) --no-print-directory -j 5 signoff-steps
 	@$(MAKE) --no-print-directory signoff-summary
 
 # Write the record of figures, runs/signoff.csv, from the built block
