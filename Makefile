@@ -133,9 +133,19 @@ $(ECO_RESULTS)/6_0_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	  RUN_LOG_NAME_STEM=eco_extract
 	$(call stage_time,eco) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
 
+# The routing stage stops with FLW-0956 when a pin has no access point, and
+# lists the pin; it then runs again in a new session, which takes up that
+# net's wire (flow/eco_route.tcl limits the list). Each stopped attempt's
+# log is kept as eco_route_attempt_N.log.
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route $(ECO_RESULTS)/6_0_eco.odb
-	$(call stage_time,eco_route) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_route.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
-	  RUN_LOG_NAME_STEM=eco_route
+	rm -f $(ECO_RESULTS)/6_1_access.txt $(LOGS)/eco_route_attempt_*.log
+	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	  if $(call stage_time,eco_route) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_route.tcl \
+	      ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_route; then exit 0; fi; \
+	  grep -q "FLW-0956" $(LOGS)/eco_route.log || exit 1; \
+	  cp $(LOGS)/eco_route.log $(LOGS)/eco_route_attempt_$$attempt.log; \
+	  echo "eco_route: attempt $$attempt stopped at a pin without access, running again"; \
+	done; exit 1
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

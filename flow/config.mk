@@ -106,14 +106,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # engineering change
 # Setup may fall to the margin (ps) while SLVT cells are swapped to LVT. The
-# repair with new wires aims at the same setup margin, a hold margin (ps) and
-# a slew and capacitance margin (percent), which cover the nets that it
-# changes until the finishing stage extracts them. Cells are added only with
-# ECO_NEW_WIRES. Its detailed route runs in a session of its own
-# (flow/eco_route.tcl) along every net's guides, and needs about the time
-# and memory of the routing stage.
+# repair with new wires runs when setup is below that margin, or hold,
+# slew, capacitance or an output buffer is missed. It aims at the same setup
+# margin, a hold margin (ps) and a slew and capacitance margin (percent),
+# which cover the nets that it changes until the finishing stage extracts
+# them. Cells are added only with ECO_NEW_WIRES. Its detailed
+# route runs in a session of its own (flow/eco_route.tcl) along every net's
+# guides, needs about the time and memory of the routing stage, and takes
+# up the wires of at most ECO_ROUTE_ACCESS_RETRIES nets whose pins lost
+# their access.
 export ECO_SLVT_SHARE = 24.5
-export ECO_SETUP_MARGIN = 3
+export ECO_SETUP_MARGIN = 15
+export ECO_ROUTE_ACCESS_RETRIES = 5
 export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L

@@ -341,7 +341,7 @@ report_state "After the hold swaps"
 # Its detailed route walks the whole block, and its memory passed 20 GB
 # within a tenth of the first pass for 80 changed nets, so the repair runs
 # only where ECO_NEW_WIRES allows it.
-set repair [expr {[setup_wns] < 0.0 || [hold_wns] < 0.0 || [electrical_violations] > 0 \
+set repair [expr {[setup_wns] < $margin || [hold_wns] < 0.0 || [electrical_violations] > 0 \
   || [llength [unbuffered_outputs]] > 0}]
 if {$repair && !$::env(ECO_NEW_WIRES)} {
   utl::warn FLW 934 "Violations remain and ECO_NEW_WIRES is 0, so no cell is added."

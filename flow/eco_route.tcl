@@ -27,17 +27,66 @@ proc open_nets {} {
   return $nets
 }
 
+# Pins without an access point
+# The router can stop at a pin without an access point (DRT-1231) on a net
+# that the change did not touch, where the new cells beside it alter that
+# pin's access. Such a pin is written to a list, and the stage runs again in
+# a new session (Makefile), taking up the wire of each listed pin's net
+# before the route, so that the router lays that net anew. The names are
+# the database's, as the router prints them.
+set access_list $::env(ECO_RESULTS_DIR)/6_1_access.txt
+set access_pins {}
+if {[file exists $access_list]} {
+  set file [open $access_list]
+  set access_pins [split [string trim [read $file]] \n]
+  close $file
+}
+foreach pin_name $access_pins {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 954 "Pin $pin_name of the access list is not on a net of the block."
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 955 "The wire of [$net getName] at $pin_name is taken up, since that pin had no access point."
+}
+
+proc route_change {route_args} {
+  global access_list access_pins
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    error $message
+  }
+  if {$pin_name in $access_pins} {
+    utl::error FLW 953 "Pin $pin_name has no access point with its net's wire taken up."
+  }
+  if {[llength $access_pins] >= $::env(ECO_ROUTE_ACCESS_RETRIES)} {
+    utl::error FLW 957 "Pin $pin_name has no access point, after [llength $access_pins] nets taken up."
+  }
+  set file [open $access_list a]
+  puts $file $pin_name
+  close $file
+  utl::error FLW 956 "Pin $pin_name has no access point: it is listed, and the stage runs again."
+}
+
 set open [open_nets]
 utl::info FLW 950 "[llength $open] nets have no wire."
 if {[llength $open] > 0} {
   set start_time [clock seconds]
   set route_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
     -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  detailed_route {*}$route_args
+  route_change $route_args
   set iterations 0
   while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_change $route_args
     incr iterations
   }
   filler_placement $::env(FILL_CELLS)
