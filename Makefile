@@ -134,11 +134,17 @@ $(ECO_RESULTS)/6_0_eco.odb: $(STAMPS)/eco $(RESULTS)/5_route.odb
 	$(call stage_time,eco) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco.tcl ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco
 
 # The routing stage stops with FLW-0956 when a pin has no access point, and
-# lists the pin; it then runs again in a new session, which takes up that
-# net's wire (flow/eco_route.tcl limits the list). Each stopped attempt's
-# log is kept as eco_route_attempt_N.log.
+# lists the pin; it then runs again in a new session, which takes up the old
+# wires at that pin (flow/eco_route.tcl limits the list). The list belongs
+# to the change database that it was found on, whose sha1 it keeps in
+# 6_1_access.sha1, and is dropped when that database changes. Each stopped
+# attempt's log is kept as eco_route_attempt_N.log.
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_route $(ECO_RESULTS)/6_0_eco.odb
-	rm -f $(ECO_RESULTS)/6_1_access.txt $(LOGS)/eco_route_attempt_*.log
+	rm -f $(LOGS)/eco_route_attempt_*.log
+	@hash=$$(sha1sum < $(ECO_RESULTS)/6_0_eco.odb | cut -c1-40); \
+	if [ "$$(cat $(ECO_RESULTS)/6_1_access.sha1 2>/dev/null)" != "$$hash" ]; then \
+	  rm -f $(ECO_RESULTS)/6_1_access.txt; echo $$hash > $(ECO_RESULTS)/6_1_access.sha1; \
+	else echo "eco_route: pins listed for this change database: $$(cat $(ECO_RESULTS)/6_1_access.txt 2>/dev/null)"; fi
 	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 	  if $(call stage_time,eco_route) $(ORFS_ROUTE) run RUN_SCRIPT=flow/eco_route.tcl \
 	      ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) RUN_LOG_NAME_STEM=eco_route; then exit 0; fi; \

@@ -113,11 +113,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # them. Cells are added only with ECO_NEW_WIRES. Its detailed
 # route runs in a session of its own (flow/eco_route.tcl) along every net's
 # guides, needs about the time and memory of the routing stage, and takes
-# up the wires of at most ECO_ROUTE_ACCESS_RETRIES nets whose pins lost
-# their access.
+# up old wires around at most ECO_ROUTE_ACCESS_RETRIES pins that lost
+# their access (flow/eco_route.tcl).
 export ECO_SLVT_SHARE = 24.5
 export ECO_SETUP_MARGIN = 15
 export ECO_ROUTE_ACCESS_RETRIES = 5
+export ECO_ROUTE_ACCESS_RADIUS = 20
 export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 10
 export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L

@@ -29,11 +29,15 @@ proc open_nets {} {
 
 # Pins without an access point
 # The router can stop at a pin without an access point (DRT-1231) on a net
-# that the change did not touch, where the new cells beside it alter that
-# pin's access. Such a pin is written to a list, and the stage runs again in
-# a new session (Makefile), taking up the wire of each listed pin's net
-# before the route, so that the router lays that net anew. The names are
-# the database's, as the router prints them.
+# that the change did not touch, when it tears up that net's old wire in a
+# later pass. Such a pin is written to a list, and the stage runs again in a
+# new session (Makefile), taking up the old wire of the listed pin's net
+# before the route, so that the router lays that net anew from its access
+# points. The router computes access points once for each cell, orientation
+# and track offset, so the same pin of every instance of the listed cell in
+# the same orientation within ECO_ROUTE_ACCESS_RADIUS (um) in x and y gets
+# the same treatment. The names are the database's, as the router prints
+# them.
 set access_list $::env(ECO_RESULTS_DIR)/6_1_access.txt
 set access_pins {}
 if {[file exists $access_list]} {
@@ -41,17 +45,38 @@ if {[file exists $access_list]} {
   set access_pins [split [string trim [read $file]] \n]
   close $file
 }
+set radius [expr {round($::env(ECO_ROUTE_ACCESS_RADIUS) * [$block getDbUnitsPerMicron])}]
+set taken {}
 foreach pin_name $access_pins {
   set iterm [$block findITerm $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 954 "Pin $pin_name of the access list is not on a net of the block."
   }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  set mterm [[$iterm getMTerm] getName]
+  lassign [$inst getLocation] x y
+  set nets 0
+  foreach other [$block getInsts] {
+    if {[$other getMaster] ne $master || [$other getOrient] ne $orient} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    if {abs($other_x - $x) > $radius || abs($other_y - $y) > $radius} {
+      continue
+    }
+    set net [[$other findITerm $mterm] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isSpecial]} {
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
+    lappend taken [$net getName]
+    incr nets
   }
-  utl::info FLW 955 "The wire of [$net getName] at $pin_name is taken up, since that pin had no access point."
+  utl::info FLW 955 "$nets wires taken up at $mterm of [$master getName] within the radius of $pin_name, which had no access point."
 }
+utl::info FLW 958 "[llength $taken] wires taken up in all."
 
 proc route_change {route_args} {
   global access_list access_pins
@@ -65,7 +90,7 @@ proc route_change {route_args} {
     error $message
   }
   if {$pin_name in $access_pins} {
-    utl::error FLW 953 "Pin $pin_name has no access point with its net's wire taken up."
+    utl::error FLW 953 "Pin $pin_name has no access point with its old wire taken up."
   }
   if {[llength $access_pins] >= $::env(ECO_ROUTE_ACCESS_RETRIES)} {
     utl::error FLW 957 "Pin $pin_name has no access point, after [llength $access_pins] nets taken up."
