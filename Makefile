@@ -164,6 +164,19 @@ stage-table:
 	@for db in 6_0_eco 6_1_fill 6_final; do \
 	  printf "%-25s %s\n" $$db "$$(sha1sum $(ECO_RESULTS)/$$db.odb 2>/dev/null | cut -c1-20)"; done
 
+# Worst paths between clk_core and clk_ctrl at SS and FF on the final netlist
+# and its parasitics, a report for the run records (sign-off judges them).
+# CROSSING_SPEF_slow and CROSSING_SPEF_fast name other parasitics, such as
+# those that the sign-off run extracted for its corners.
+.PHONY: crossing-paths
+crossing-paths: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/reports
+	$(foreach corner,slow fast,CROSSING_CORNER=$(corner) CROSSING_LIBERTY='$(call corner_liberty,$(corner))' \
+	  CROSSING_NETLIST=$(ECO_RESULTS)/6_final.v CROSSING_SPEF=$(or $(CROSSING_SPEF_$(corner)),$(ECO_RESULTS)/6_final.spef) NUM_CORES=$(NUM_CORES) \
+	  sta -no_init -no_splash -exit flow/crossing_paths.tcl > $(BUILD)/reports/crossings_$(corner).txt 2>&1 \
+	  || { tail -n 5 $(BUILD)/reports/crossings_$(corner).txt; exit 1; }; \
+	  grep -E "^(setup|hold) " $(BUILD)/reports/crossings_$(corner).txt;)
+
 # Trial clock tree on the placed block, for example
 # make clock-tree-trial TRIAL_ARGS='-sink_clustering_enable -buf_list BUFx16f_ASAP7_75t_SL'
 clock-tree-trial: $(RESULTS)/3_place.odb
