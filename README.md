@@ -11,10 +11,40 @@ a Wi-Fi 7 access-point chip, one per 80 MHz segment.
 
 ![Routed layout](runs/pcu_routed.png)
 
-The picture is the routed block of the release 1.0.1 run, drawn by
-flow/layout_picture.tcl from its 6_final.odb (runs/release.rst). The
+The picture is the routed block of the release 1.1 run, drawn by
+flow/layout_picture.tcl from its 6_final.odb (runs/abort_and_clocks.rst). The
 memories are the dark blocks along the edges, the stream pins the marks on
 the west and east edges.
+
+## Release 1.1
+
+**Release 1.1 is not yet signed off at this commit.** Its `make signoff` run was in progress, every own check and every sign-off check that had ended passing (runs/abort_and_clocks.rst).
+
+Release 1.1 mends two faults of release 1.0.1 and is laid out again in one
+run from synthesis (runs/abort_and_clocks.rst):
+
+- An abort while the MAC array held no work left the MAC lanes out of step
+  with the array, since the lanes clear their step state on the flush but
+  their gated clock was stopped at that edge. The next sounding hung or
+  sent wrong bases. The array's clock gate now also opens on flush and
+  reset (commit 21d6d31). The bench run `abort_idle` failed on the old RTL
+  and passes on the new one, with the sustained rate unchanged.
+- The crossings between `clk_core` and `clk_ctrl` were timed with the two
+  clock pins aligned, while the integration notes let either clock arrive
+  up to 80 ps before or after the other. The functional constraints now add
+  that offset to every path between the two clocks in both directions, as
+  108 ps of setup and 88 ps of hold uncertainty (commit 3ede5d9), and the
+  flow repairs hold with it.
+- The change stage routes again past a pin that loses its access point,
+  taking up the old wires at the same pin of its neighbours, and repairs
+  setup to a 15 ps margin (commits c2b1084 and 1232bbf).
+- The specification, interface and integration notes state STATUS[15:8],
+  the lone tone group's conditions, the orthonormality bound's scope, the
+  reset edges and width, SENT timing, ignored bits, the responses during a
+  core reset and an arm's window as the RTL has them (commit 716ff35).
+
+No change script or metal patch stands outside the flow: the change stage
+(flow/eco.tcl, flow/eco_route.tcl) runs in every `make final`.
 
 ## Release 1.0.1
 
@@ -73,29 +103,30 @@ utilization then, now a die of 183.600 x 257.040 um (1.400, core 179.280 x
 
 ## Targets and results
 
-Figures come from the release 1.0.1 run, `make signoff` from a clean
-checkout of 496463c with an empty build folder (runs/release.rst), unless a
-row says otherwise.
+Figures come from the release 1.1 run, `make signoff` on the block that
+`make final` built at 1232bbf (runs/abort_and_clocks.rst), unless a row
+says otherwise.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, func SS/TT/FF | slack >= 0 | +15.6 ps SS, +147.6 ps TT, +193.6 ps FF | signoff slack | met |
-| hold, both modes | slack >= 0 | +4.3 ps (FF), +10.7 ps (TT), +21.5 ps (SS) | signoff slack | met |
-| placed cells | about 50,000 (first estimate) | 139,480 placed cells; 137,171 at synthesis, 2.7 times the estimate (doc/spec.rst, Planned size) | check-slvt, synthesis report | explained, not padded or cut |
-| SLVT share | at most 25% | 23.21% | check-slvt | met |
+| setup, func SS/TT/FF | slack >= 0 | +16.9 ps SS, +139.4 ps TT, +199.8 ps FF | signoff slack | met |
+| hold, both modes | slack >= 0 | +5.2 ps (FF), +13.9 ps (TT), +23.2 ps (SS) | signoff slack | met |
+| crossings between the clocks | timed with either clock up to 80 ps before or after the other (integration notes, Clocks) | worst setup +16.9 ps SS (into scan_out[4]), worst hold +5.2 ps FF (into u_csr/read_data_inverse[14]), with 108 ps and 88 ps of uncertainty | signoff slack, make crossing-paths | met |
+| placed cells | about 50,000 (first estimate) | 139,658 placed cells, 2.8 times the estimate (doc/spec.rst, Planned size) | check-slvt | explained, not padded or cut |
+| SLVT share | at most 25% | 23.46% | check-slvt | met |
 | outline | die 1.4, 47,100 to 47,700 um2 | 183.600 x 257.040 um, 1.4000, 47,193 um2 | check-floorplan, signoff goals | met |
-| utilization | 53% at placement, at most 70% after the tree | 54.72% routed | check-floorplan | met |
+| utilization | 53% at placement, at most 70% after the tree | 54.76% routed | check-floorplan | met |
 | scan chains | 8, within 5% | 1,748 to 1,749 flops, every scan flop on one chain, all 8 flush | check-chains, check-scan-flush | met |
-| clock insertion | at most 350 ps | clk_core 301.9 ps, clk_ctrl 276.6 ps (SS, routed) | check-clock-tree | met |
-| clock skew | at most 80 ps, memory pins included | clk_core 53.9 ps SS, 47.8 ps FF | check-clock-tree | met |
-| control clock | in phase with the core clock | mean 0.5 ps after the core clock's (SS) | check-clock-tree | met |
+| clock insertion | at most 350 ps | clk_core 315.0 ps, clk_ctrl 271.0 ps (SS, routed) | check-clock-tree | met |
+| clock skew | at most 80 ps, memory pins included | clk_core 79.0 ps SS, 56.3 ps FF; clk_ctrl 4.4 ps | check-clock-tree | met, 1 ps inside the limit at SS |
+| control clock | in phase with the core clock | trimmed at the change stage to a 1.5 ps gap at the root chain (SS); the registers' spans 236.0 to 315.0 ps (core) and 266.6 to 271.0 ps (control) at SS | check-clock-tree, flow log | met |
 | signal slew, capacitance, clock slew | Liberty limits, 60 ps clock slew at TT | no violation | signoff electrical, clocks | met |
 | routing, DRC, LVS | clean | clean | signoff routing, drc, lvs | met |
-| IR drop, power | 2% per rail | 0.98% and 0.84% at 94.3 mW | signoff ir, power | met |
+| IR drop, power | 2% per rail | 0.99% and 0.84% | signoff ir, power | met |
 | equivalence, gate simulation | proved, passes | proved, passes | signoff equiv, gatesim | met |
 | netlist against RTL | proved | 7 of 7 items; 41 of 43,343 points rest on random cycles | signoff rtl | met |
-| abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +411.2/+641.6 ps, hold +160.0/+73.4 ps (SS/FF) | check-abutment | met |
-| Liberty views | within 10 ps of the routed block | largest +0.1 ps SS, +0.2 ps TT, -0.1 ps FF under sign-off's derate, no setup or hold figure optimistic | check-liberty-views | met |
+| abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +450.1/+663.9 ps, hold +143.7/+64.7 ps (SS/FF) | check-abutment | met |
+| Liberty views | within 10 ps of the routed block | largest -0.1 ps SS, +0.2 ps TT, -0.1 ps FF under sign-off's derate, no setup or hold figure optimistic | check-liberty-views | met |
 | hand-off views | built by make, read back, each check failing on a damaged view | GDS, LEF, Liberty at SS/TT/FF, netlists, SPEF, stand-alone SDC and pin map built and read back; each check fails on its damaged view | views, check-views, check-views-fault | met |
 | sustained rate | segment_cycles x lanes <= 49,152 at LANES 3 to 6 | 49,146 (LANES 3), 49,148, 49,145, 49,152 | signoff bench, check-lanes-range | met |
 | orthonormality | 16 LSB | worst 7.62 LSB (workload), 3.40 LSB (control reset test, with a sounding at the reset loading), both with random records at loadings 0x0200 to 0x1000; 17.9 LSB at 0x0400 and 30.7 LSB at 0x0200 when the active users send the same angles (specification, Orthonormality) | signoff bench | met for random records, not when the active users send the same angles |
@@ -137,9 +168,10 @@ Icarus Verilog.
 | `make clock-tree-trial TRIAL_ARGS=...` | one trial clock tree on the placement, as in runs/clock_tree.rst |
 | `make check-lanes-range`, `check-survivors`, `check-constant-registers` | the rate at LANES 4, 5 and 6, the equivalent survivors' triggers, and the proof that the registers synthesis would fold are constant |
 | `make views`, `check-views`, `check-views-fault` | the hand-off views from the final database, read back by OpenROAD, OpenSTA and KLayout, and their damaged copies |
-| `make signoff` | the flow to GDS, then `signoff run --release` beside three groups of own checks with their fault cases, ending with a summary (each step's seconds) in which only SIGNOFF PASS and passing checks count |
+| `make signoff` | the flow to GDS, then `signoff run --release` beside four groups of own checks (RTL, layout, Liberty views, other views) with their fault cases, ending with a summary (each step's seconds) in which only SIGNOFF PASS and passing checks count |
 | `make signoff-record` | `signoff run --record` on the built block, in a run of its own, to write runs/signoff.csv after a change that moves the figures |
 | `make stage-table` | each stage's time, peak memory and database hash, from its log |
+| `make crossing-paths` | the worst setup and hold path each way between `clk_core` and `clk_ctrl` at SS and FF on the final block, a report for the run records |
 | `make ci` | tables, function, the reset, rate, survivor and constant-register checks and their faults, beside ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
 
 The sign-off run alone is `signoff run signoff/pcu.toml --out build/signoff/full`
@@ -171,6 +203,20 @@ check's five constant registers kept by name (runs/rtl_check.rst).
 signoff/pending is empty.
 
 Open, and weaknesses that stand without a pending row:
+
+- Release 1.1 was not built by one `make signoff` from an empty folder:
+  `make final` built synthesis to detailed routing at 1232bbf's inputs
+  for those stages, the change stages were run three times while they were
+  mended (c2b1084, 1232bbf), and `make signoff` then found the flow up to
+  date (runs/abort_and_clocks.rst).
+- The change stage's routing stopped at scan inputs whose access points
+  moved after the swaps to LVT. Taking up the old wires at the same pin of
+  neighbouring flops of the same cell and orientation got past it on this
+  block; whether that radius serves another layout was not tried.
+- The integration notes' figures (abutment timing, clock table, view
+  accuracy) are still those of the release 1.0.1 run, as the notes say;
+  the 1.1 run's check-abutment, check-clock-tree and check-liberty-views
+  results are in the summary of runs/abort_and_clocks.rst.
 
 - Turnaround: the release 1.0.1 `make signoff` took 5 h 57 min, not under 5
   hours. The flow step took 4 h 25 min, about 25 minutes of it lost to
