@@ -173,4 +173,40 @@ core to ctrl hold      u_csr/read_data_inverse[0] (SS), [14] (FF)  +60.1     +5.
 
 Every crossing meets setup at SS and hold at SS and FF with the offset
 included. The sign-off tool's slack check, with its own extraction at each
-corner, judges these paths among all others (see the sign-off below).
+corner, gave the same worst setup (+16.9 ps SS, scan_out[4]) and hold
+(+5.2 ps FF) over the whole block.
+
+Sign-off
+--------
+
+`/usr/bin/time -v make signoff` at fe54fa3's files (1232bbf for every
+input of the flow and the checks), started 18:14 UTC, found the flow up to
+date and ran the sign-off tool with `--release` beside the four groups of
+own checks: 43 min 7 s, peak 15.6 GB resident. The tool's last lines::
+
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=1.3739e+05 cell_area_um2=17612
+      wire_length_um=7.4012e+05 power_mw=94.441 setup_slack_ns=0.016944
+      hold_slack_ns=0.005204 timed_endpoints=57766 ...
+    SIGNOFF PASS pcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Worst slack from the tool's reports (build/pcu/signoff/full/timing):
+
+=====  ========  ========  ========  ========  ========  ========
+mode   SS setup  TT setup  FF setup  SS hold   TT hold   FF hold
+=====  ========  ========  ========  ========  ========  ========
+func   +16.9     +139.4    +199.8    +23.2     +13.9     +5.2
+shift  +461.9    +465.3    +466.8    +23.2     +13.9     +7.4
+=====  ========  ========  ========  ========  ========  ========
+
+Own checks, all passing with their fault cases: SLVT 23.456% of 139,658
+cells; utilization 54.76%; 8 chains of 1,748 to 1,749 flops, all
+flushing; clk_core insertion 315.0 ps and skew 79.0 ps at SS (213.9 and
+56.3 ps at FF), clk_ctrl 271.0 and 4.4 ps; abutment setup +450.1/+663.9
+ps, hold +143.7/+64.7 ps (SS/FF); Liberty views within 0.2 ps at every
+corner; bench 15 of 15, coverage 1,451 of 1,451 lines and 527 of 527
+branches, mutants 28 of 30 and 19 of 20; power 94.44 mW, IR drop 0.99%
+and 0.84%.
+
+The clk_core skew at SS, 79.0 ps against the 80 ps limit, is the closest
+figure to its bar; release 1.0.1 had 53.9 ps.

@@ -31,4 +31,5 @@ eco pass, release 1.0       6_final, sign-off     +31.4   n/a     +7.4     0    
 rebuild (ca4b4d6)           5_route, flow         +28.1   n/a     -6.7     0           0    n/a, 179.3 x 252.7
 1.0.1 first run (0f5c428)   6_final, sign-off     +25.4   n/a     +2.9     0           0    n/a, 179.3 x 252.7
 release 1.0.1 (496463c)     6_final, sign-off     +15.6   n/a     +4.3     0           0    17,592, 179.3 x 252.7
+release 1.1 (1232bbf)       6_final, sign-off     +16.9   n/a     +5.2     0           0    17,612, 179.3 x 252.7
 ==========================  ====================  ======  ======  =======  ==========  ===  =====================

@@ -18,7 +18,16 @@ the west and east edges.
 
 ## Release 1.1
 
-**Release 1.1 is not yet signed off at this commit.** Its `make signoff` run was in progress, every own check and every sign-off check that had ended passing (runs/abort_and_clocks.rst).
+**Release 1.1 is signed off.** It is commit 1232bbf for every file that
+builds and judges the block; the later commits add the crossing report,
+the layout picture and the records. `make final` built the block from an
+empty build folder (the change stages run three times while they were
+mended, runs/abort_and_clocks.rst), and `/usr/bin/time -v make signoff`
+then found the flow up to date and gave **SIGNOFF PASS pcu: 29 passed**
+with `--release` (the lock compared, the record within 2% of release
+1.0.1's, nothing open), every own check and its fault case passing: "PASS:
+SIGNOFF PASS and every own check passed", in 43 min 7 s at a peak of
+15.6 GB resident.
 
 Release 1.1 mends two faults of release 1.0.1 and is laid out again in one
 run from synthesis (runs/abort_and_clocks.rst):
@@ -122,7 +131,7 @@ says otherwise.
 | control clock | in phase with the core clock | trimmed at the change stage to a 1.5 ps gap at the root chain (SS); the registers' spans 236.0 to 315.0 ps (core) and 266.6 to 271.0 ps (control) at SS | check-clock-tree, flow log | met |
 | signal slew, capacitance, clock slew | Liberty limits, 60 ps clock slew at TT | no violation | signoff electrical, clocks | met |
 | routing, DRC, LVS | clean | clean | signoff routing, drc, lvs | met |
-| IR drop, power | 2% per rail | 0.99% and 0.84% | signoff ir, power | met |
+| IR drop, power | 2% per rail | 0.99% and 0.84% at 94.44 mW | signoff ir, power | met |
 | equivalence, gate simulation | proved, passes | proved, passes | signoff equiv, gatesim | met |
 | netlist against RTL | proved | 7 of 7 items; 41 of 43,343 points rest on random cycles | signoff rtl | met |
 | abutment | pin for pin, forwarded stream timed | 65 of 65 twins; setup +450.1/+663.9 ps, hold +143.7/+64.7 ps (SS/FF) | check-abutment | met |
@@ -186,8 +195,8 @@ large beside it. Pass `-D build=...` when the flow ran with another `BUILD`.
 
 ## Closed and open
 
-Figures here come from the release 1.0.1 run at 496463c (runs/release.rst) unless a line
-names another run.
+Figures here come from the release 1.1 run at 1232bbf
+(runs/abort_and_clocks.rst) unless a line names another run.
 
 Closed: every target in the table. In the closure pass, the rtl check's
 1,172 unmatched registers and 27 memory inputs (synthesis folded register
@@ -200,7 +209,10 @@ equivalent, and the size explained. For release 1.0.1, a clean `make
 signoff` within a session (5 h 57 min, over the 5 hours aimed at), hold at its cause (no hold cell and no wire added in the change stage), the
 Liberty views for a derated top (runs/liberty_views.rst), and the rtl
 check's five constant registers kept by name (runs/rtl_check.rst).
-signoff/pending is empty.
+For release 1.1, an abort with the MAC array idle (bench run
+`abort_idle`), the crossings timed with the 80 ps offset that the
+integration notes allow, and the documents' false or silent statements on
+registers, resets and the orthonormality bound. signoff/pending is empty.
 
 Open, and weaknesses that stand without a pending row:
 
@@ -209,6 +221,8 @@ Open, and weaknesses that stand without a pending row:
   for those stages, the change stages were run three times while they were
   mended (c2b1084, 1232bbf), and `make signoff` then found the flow up to
   date (runs/abort_and_clocks.rst).
+- clk_core skew at SS is 79.0 ps against the 80 ps limit in release 1.1
+  (53.9 ps in release 1.0.1): met, with 1 ps to spare.
 - The change stage's routing stopped at scan inputs whose access points
   moved after the swaps to LVT. Taking up the old wires at the same pin of
   neighbouring flops of the same cell and orientation got past it on this
@@ -237,9 +251,9 @@ Open, and weaknesses that stand without a pending row:
   inputs and thread counts differed in one inverter's orientation at
   3_5_place_dp, and so in every later database (runs/release.rst). A
   clean run rebuilds a block that signs off, not the same bytes.
-- CI takes about 29 minutes, against the 20 it aims at. The flow from
-  synthesis to global placement at full size (about 22 minutes) is the
-  longest list, and the checks after it follow in order.
+- CI took 17 min 3 s from a clean clone of fc00114 with an empty HOME
+  (`.ci/run`, "ci: PASS"), run beside the flow's synthesis and placement;
+  release 1.0.1's CI took about 29 minutes. The aim is 20.
 - Memory paths rest on the kit's typical-only fakeram timing views, and
   power and IR drop on the memories' assumed power, so those figures are
   estimates (sign-off's notes).
