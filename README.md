@@ -251,9 +251,9 @@ Open, and weaknesses that stand without a pending row:
   inputs and thread counts differed in one inverter's orientation at
   3_5_place_dp, and so in every later database (runs/release.rst). A
   clean run rebuilds a block that signs off, not the same bytes.
-- CI took 17 min 3 s from a clean clone of fc00114 with an empty HOME
-  (`.ci/run`, "ci: PASS"), run beside the flow's synthesis and placement;
-  release 1.0.1's CI took about 29 minutes. The aim is 20.
+- CI took 24 min 5 s from a clean clone of 6e6199b with an empty HOME
+  (`.ci/run`, "ci: PASS"), and 17 min 3 s at fc00114, run beside the
+  flow's synthesis and placement, against the 20 minutes it aims at.
 - Memory paths rest on the kit's typical-only fakeram timing views, and
   power and IR drop on the memories' assumed power, so those figures are
   estimates (sign-off's notes).
