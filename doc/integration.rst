@@ -8,10 +8,10 @@ exactly one register, so the stream crosses the row by abutment without a
 wire of the chip's own. Each instance has its own AXI4-Lite port, result
 stream, clocks, resets and scan chains, all on its north and south edges.
 
-The block is signed off as release 1.0.1 (see the README). Every figure below
-comes from the release 1.0.1 run, `make signoff` from a clean checkout of
-496463c with an empty build folder (runs/release.rst), RTL 9c1e397 at
-LANES = 3, except where a line names another run. The IR drop rests
+The block is signed off as release 1.1 (see the README). Every figure below
+comes from the release 1.1 run, `make signoff` on the block that `make final`
+built at 1232bbf (runs/abort_and_clocks.rst), RTL 21d6d31 at LANES = 3,
+except where a line names another run. The IR drop rests
 on the memories' assumed power and every memory path on the memories'
 typical-only timing views, so those figures are estimates.
 
@@ -46,15 +46,15 @@ hold uncertainty.
    * - row pitch
      - 183.600 um
    * - forwarded stream setup, SS and FF
-     - +411.2 ps, +641.6 ps
+     - +450.1 ps, +663.9 ps
    * - forwarded stream hold, SS and FF
-     - +160.0 ps, +73.4 ps
+     - +143.7 ps, +64.7 ps
 
 Take the row pitch from the LEF's SIZE.
 
 The forward path into a neighbour has almost no wire, so its hold margin is
 what the chip may spend on clock skew between two neighbours. The clock of
-the east instance may reach its port registers up to 73 ps after that of the
+the east instance may reach its port registers up to 64 ps after that of the
 west instance at FF before the stream fails hold. Feed the four instances'
 `clk_core` pins from one balanced branch to keep well inside that.
 
@@ -87,10 +87,10 @@ points of each rail of each instance gets a via stack from M7 to M8.
 
    * - Rail
      - Block limit
-     - Block drop (93.8 mW at TT)
+     - Block drop (94.4 mW at TT)
    * - VDD
      - 2%
-     - 0.98%
+     - 0.99%
    * - VSS
      - 2%
      - 0.84%
@@ -126,34 +126,32 @@ arrival at TT, where the check does not run.
      - Earliest to latest sink (ps)
    * - `clk_core`
      - SS
-     - 273.9
-     - 248.1 to 301.9
+     - 265.7
+     - 236.0 to 315.0
    * - `clk_core`
      - TT
-     - 214.3
+     - 208.8
      - not measured
    * - `clk_core`
      - FF
-     - 187.1
-     - 166.2 to 214.0
+     - 180.0
+     - 157.6 to 213.9
    * - `clk_ctrl`
      - SS
-     - 274.4
-     - 271.7 to 276.6
+     - 268.8
+     - 266.6 to 271.0
    * - `clk_ctrl`
      - TT
-     - 226.7
+     - 202.0
      - not measured
    * - `clk_ctrl`
      - FF
-     - 163.8
-     - 160.9 to 166.4
+     - 163.6
+     - 161.6 to 165.9
 
 Each memory clock pin has a buffer of its own and arrives with the
 registers. The control clock's root chain is trimmed at SS, so `clk_ctrl`
-arrives 0.5 ps after `clk_core` there and 23.3 ps before it at FF. The TT
-figures are from the first full pass's sign-off run; the release run's
-check measures SS and FF only.
+arrives 3.1 ps after `clk_core` there and 16.4 ps before it at FF.
 
 Resets
 ------
@@ -325,12 +323,11 @@ timing checks, exempt each instance::
     set_timing_derate -late 1.0 -cell_check [get_cells u_pcu]
 
 Used this way, the views give the setup, hold and clock-to-output of the
-block timed flat under sign-off's derate. On the release 1.0.1 block
-every port figure of the views came within 0.2 ps of the block at SS, TT
-and FF, and no setup or hold figure was optimistic (Liberty views against
-the routed block, section Derated setup and hold). A chip that applies no
-derate gets the block's clock-to-output and a setup and hold that are
-pessimistic by the derate's share, 21.7 ps on average at SS.
+block timed flat under sign-off's derate. On the release 1.1 block every
+port figure of the views came within 0.2 ps of the block at SS, TT and FF,
+and no setup or hold figure was optimistic (check-liberty-views). A chip
+that applies no derate gets the block's clock-to-output and a setup and
+hold that are pessimistic by the derate's share, 21.2 ps on average at SS.
 
 The setup and hold arcs hold 5% and do not follow another derate. If your
 chip derates cells by more, the views' setup and hold are optimistic by the

@@ -210,3 +210,33 @@ and 0.84%.
 
 The clk_core skew at SS, 79.0 ps against the 80 ps limit, is the closest
 figure to its bar; release 1.0.1 had 53.9 ps.
+
+The integration notes take their clock, abutment and view figures from
+this run's summary logs (build/pcu/signoff/summary). Lines of
+check-clock-tree.log::
+
+    Clock clk_core at the slow corner
+      13872 sinks, mean insertion 265.7 ps
+    pass clk_core skew: 79.0 ps, from 236.0 to 315.0 ps (limit 80)
+    Clock clk_ctrl at the slow corner
+      133 sinks, mean insertion 268.8 ps
+    pass clk_ctrl skew: 4.4 ps, from 266.6 to 271.0 ps (limit 80)
+    Clock clk_core at the fast corner
+      13872 sinks, mean insertion 180.0 ps
+    pass clk_core skew: 56.3 ps, from 157.6 to 213.9 ps (limit 80)
+    Clock clk_ctrl at the fast corner
+      133 sinks, mean insertion 163.6 ps
+    pass clk_ctrl skew: 4.4 ps, from 161.6 to 165.9 ps (limit 80)
+
+The sign-off tool's mean clock arrival (build/pcu/signoff/full/report.json,
+figures clock_arrival_clk_core_func_* and clock_arrival_clk_ctrl_func_*):
+clk_core 265.7, 208.8 and 180.0 ps, clk_ctrl 268.8, 202.0 and 163.6 ps at
+SS, TT and FF. Lines of check-liberty-views.log, the setup and hold arcs
+against the block timed without derate (the derate's share)::
+
+    Without derate at the slow corner: 1440 figures, largest difference of the delay arcs +0.1 ps (clock-to-output-min res_tdata[82] fall)
+      setup and hold: 472 figures, mean -21.20 ps, most optimistic -13.89 ps (setup rst_ctrl_n rise), not judged
+    Without derate at the typical corner: 1440 figures, largest difference of the delay arcs -0.2 ps (clock-to-output-min res_tuser[1] fall)
+      setup and hold: 472 figures, mean -15.86 ps, most optimistic -10.50 ps (setup rst_ctrl_n rise), not judged
+    Without derate at the fast corner: 1440 figures, largest difference of the delay arcs +0.1 ps (clock-to-output-min res_tdata[113] fall)
+      setup and hold: 472 figures, mean -12.96 ps, most optimistic -8.54 ps (setup rst_ctrl_n rise), not judged

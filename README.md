@@ -103,12 +103,13 @@ release 1.0 stay in runs/release.rst, runs/closure.rst and runs/table.rst.
 
 ## RTL freeze
 
-The RTL was frozen at 85ca683 and changed once since, at 9c1e397, for the
-closure: a register of its own on every functional output, LOADING reset
-0x0400, and the sustained rate at LANES 4 to 6. Each change gives its reason
-in its commit. The outline stays the one of RTL freeze, 53% starting
-utilization then, now a die of 183.600 x 257.040 um (1.400, core 179.280 x
-252.720 um inside a 2.16 um margin).
+The RTL was frozen at 85ca683 and changed twice since: at 9c1e397, for the
+closure (a register of its own on every functional output, LOADING reset
+0x0400, and the sustained rate at LANES 4 to 6), and at 21d6d31, where the
+MAC array's clock gate was made to open on flush and reset. Each change
+gives its reason in its commit. The outline stays the one of RTL freeze,
+53% starting utilization then, now a die of 183.600 x 257.040 um (1.400,
+core 179.280 x 252.720 um inside a 2.16 um margin).
 
 ## Targets and results
 
@@ -227,11 +228,6 @@ Open, and weaknesses that stand without a pending row:
   moved after the swaps to LVT. Taking up the old wires at the same pin of
   neighbouring flops of the same cell and orientation got past it on this
   block; whether that radius serves another layout was not tried.
-- The integration notes' figures (abutment timing, clock table, view
-  accuracy) are still those of the release 1.0.1 run, as the notes say;
-  the 1.1 run's check-abutment, check-clock-tree and check-liberty-views
-  results are in the summary of runs/abort_and_clocks.rst.
-
 - Turnaround: the release 1.0.1 `make signoff` took 5 h 57 min, not under 5
   hours. The flow step took 4 h 25 min, about 25 minutes of it lost to
   checks run beside its first two hours; the steps after it took 1 h
