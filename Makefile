@@ -230,7 +230,8 @@ function:
 # The checks on the sources run beside the flow, each list in order, since a
 # check and its fault case share a build folder.
 CI_SOURCE_CHECKS = check-tables function check-reset-x check-reset-x-fault check-lanes-range \
-  check-lanes-range-fault check-survivors check-constant-registers check-constant-registers-fault
+  check-lanes-range-fault check-survivors check-constant-registers check-constant-registers-fault \
+  check-bench-faults check-bench-faults-fault
 CI_FLOW_CHECKS = ci-flow check-floorplan-fault
 
 .PHONY: ci-source-checks ci-flow-checks
@@ -259,7 +260,7 @@ SIGNOFF_LOGS = $(BUILD)/signoff/summary
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_RTL_CHECKS = check-tables check-reset-x check-reset-x-fault check-lanes-range check-lanes-range-fault \
-  check-survivors check-constant-registers check-constant-registers-fault
+  check-survivors check-constant-registers check-constant-registers-fault check-bench-faults check-bench-faults-fault
 SIGNOFF_LAYOUT_CHECKS = check-floorplan check-floorplan-fault check-chains check-chains-fault \
   check-scan-flush check-scan-flush-fault check-slvt check-slvt-fault \
   check-clock-tree check-clock-tree-fault

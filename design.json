@@ -65,6 +65,7 @@
       "+test=dr7",
       "+test=dr13",
       "+test=abort_idle",
+      "+test=abort_busy",
       "+test=regs"
     ]
   },

@@ -38,7 +38,7 @@ module pcu_tb;
   localparam int EXPECT_SLVERR = 1;
   localparam int EXPECT_EITHER = 2;
 
-  localparam int MAX_SOUNDINGS = 24;
+  localparam int MAX_SOUNDINGS = 80;
 
   // Register reset values
   localparam logic [31:0] CONFIG_RESET = 32'h0000_FFF0;
@@ -2326,6 +2326,48 @@ module pcu_tb;
     checked_sounding(16'h0200, "sounding over the last write-backs");
   endtask
 
+  // Aborts while the MAC array computes
+
+  // The block sends one tone group every 64 core cycles when the stream allows, so aborts at 64 consecutive
+  // core cycles of a stream that keeps it busy fall once on each cycle of that period in every unit, the MAC
+  // array's last product of a tone group among them. An abort lands on a control edge, two core cycles apart,
+  // so the even cycles come from a stream that starts on an even core cycle and the odd ones from one that
+  // starts on an odd cycle. Each sounding after an abort checks what the abort left behind.
+  localparam int ABORT_BUSY_GROUPS = 12;
+  localparam longint ABORT_BUSY_FIRST = 400;
+
+  task automatic abort_busy_at(input int parity, input longint offset);
+    logic [1:0] response;
+    longint start;
+    int s;
+    string what;
+    what = $sformatf("abort %0d core cycles after the first record", ABORT_BUSY_FIRST + offset);
+    configure(2'd0, 4'hF, ABORT_BUSY_GROUPS - 1, 16'h0400);
+    arm(EXPECT_OKAY);
+    s = current_sounding;
+    align_stream(parity);
+    push_tone_groups(s, 0, ABORT_BUSY_GROUPS - 1, 1'b0, 1'b0, 0);
+    start = core_cycle + 1;
+    while (core_cycle + 1 < start + ABORT_BUSY_FIRST + offset)
+      @(posedge clk_core);
+    command(CMD_ABORT, EXPECT_OKAY, response);
+    wait_for_event(EV_ENDED, 200, what);
+    wait_quiet(200, 2000);
+    settle_closed(what);
+    check_status(0, 0, -1, what);
+  endtask
+
+  task automatic run_abort_busy();
+    watchdog_cycles = 200000;
+    initialize_basis();
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_000F);
+    for (int parity = 0; parity < 2; parity++)
+      for (longint offset = 0; offset < 64; offset += 2)
+        abort_busy_at(parity, offset + longint'(parity));
+    check_counters("after the aborts");
+    checked_sounding(16'h0300, "sounding after the aborts");
+  endtask
+
   // A sounding over basis memories that were never initialized. The memories are taken to power up with every
   // byte equal to +basis_preload, which their simulation model must then do too. No sign-off run does this.
   task automatic run_uninitialized();
@@ -2782,6 +2824,7 @@ module pcu_tb;
       "dr7": run_dr7();
       "dr13": run_dr13();
       "abort_idle": run_abort_idle();
+      "abort_busy": run_abort_busy();
       "regs": run_regs();
       "uninitialized": run_uninitialized();
       default: fail($sformatf("unknown test %s", test));
