@@ -2328,9 +2328,9 @@ module pcu_tb;
 
   // Aborts while the MAC array computes
 
-  // The block sends one tone group every 64 core cycles when the stream allows, so aborts at 64 consecutive
-  // core cycles of a stream that keeps it busy fall once on each cycle of that period in every unit, the MAC
-  // array's last product of a tone group among them. An abort lands on a control edge, two core cycles apart,
+  // The block takes one tone group every 64 core cycles at LANES = 3 when the stream allows, and fewer at more
+  // lanes, so aborts at 64 consecutive core cycles of a stream that keeps it busy fall at least once on each
+  // cycle of that period in every unit, the MAC array's last product of a tone group among them. An abort lands on a control edge, two core cycles apart,
   // so the even cycles come from a stream that starts on an even core cycle and the odd ones from one that
   // starts on an odd cycle. Each sounding after an abort checks what the abort left behind.
   localparam int ABORT_BUSY_GROUPS = 12;

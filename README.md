@@ -176,13 +176,13 @@ Icarus Verilog.
 | `make ci-flow` | synthesis through global placement, the early sign-off run, the floorplan check and the chain check |
 | `make check-scan-flush`, `check-chains`, `check-slvt`, `check-reset-x`, `check-clock-tree`, `check-abutment`, `check-liberty-views`, `check-floorplan` | the project's own checks on the final results; each has a `-fault` target that shows it failing on a bad input |
 | `make clock-tree-trial TRIAL_ARGS=...` | one trial clock tree on the placement, as in runs/clock_tree.rst |
-| `make check-lanes-range`, `check-survivors`, `check-constant-registers` | the rate at LANES 4, 5 and 6, the equivalent survivors' triggers, and the proof that the registers synthesis would fold are constant |
+| `make check-lanes-range`, `check-survivors`, `check-constant-registers`, `check-bench-faults` | the rate at LANES 4, 5 and 6, the equivalent survivors' triggers, the proof that the registers synthesis would fold are constant, and each one-line fault of tests/cases/bench_faults.json failing the bench run written for it |
 | `make views`, `check-views`, `check-views-fault` | the hand-off views from the final database, read back by OpenROAD, OpenSTA and KLayout, and their damaged copies |
 | `make signoff` | the flow to GDS, then `signoff run --release` beside four groups of own checks (RTL, layout, Liberty views, other views) with their fault cases, ending with a summary (each step's seconds) in which only SIGNOFF PASS and passing checks count |
 | `make signoff-record` | `signoff run --record` on the built block, in a run of its own, to write runs/signoff.csv after a change that moves the figures |
 | `make stage-table` | each stage's time, peak memory and database hash, from its log |
 | `make crossing-paths` | the worst setup and hold path each way between `clk_core` and `clk_ctrl` at SS and FF on the final block, a report for the run records |
-| `make ci` | tables, function, the reset, rate, survivor and constant-register checks and their faults, beside ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
+| `make ci` | tables, function, the reset, rate, survivor, constant-register and bench-fault checks and their faults, beside ci-flow and the floorplan fault; this is the test command, and `.ci/run` calls it |
 
 The sign-off run alone is `signoff run signoff/pcu.toml --out build/signoff/full`
 after `make final`. In the release 1.0.1 run, from an empty build folder on a
