@@ -129,5 +129,5 @@ CI
 
 `.ci/run` from a clean clone of 7ab7374 with an empty HOME: "ci: PASS" in
 22 min 2 s, with check-bench-faults and its fault case in the source
-checks (33 s between them, one build), run beside the gate simulation above
-for its first minute.
+checks (one build of the edited RTL for both, 31 s when run alone on this
+machine), run beside the gate simulation above for its first two minutes.

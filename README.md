@@ -55,6 +55,13 @@ run from synthesis (runs/abort_and_clocks.rst):
 No change script or metal patch stands outside the flow: the change stage
 (flow/eco.tcl, flow/eco_route.tcl) runs in every `make final`.
 
+After release 1.1 the bench gained the run `abort_busy`, 64 aborts at
+consecutive core cycles while every unit is busy, and the project the check
+`check-bench-faults` (commit 7ab7374, runs/bench_faults.rst). A one-line
+fault, the MAC lane's t4_valid left out of the flush, passed every earlier
+run; it fails abort_busy. The RTL is unchanged. The release 1.1 sign-off run
+predates the new run: there, gatesim did not run it on either netlist.
+
 ## Release 1.0.1
 
 **Release 1.0.1 is signed off.** It is commit 496463c, tagged v1.0.1 on
@@ -247,9 +254,9 @@ Open, and weaknesses that stand without a pending row:
   inputs and thread counts differed in one inverter's orientation at
   3_5_place_dp, and so in every later database (runs/release.rst). A
   clean run rebuilds a block that signs off, not the same bytes.
-- CI took 24 min 5 s from a clean clone of 6e6199b with an empty HOME
-  (`.ci/run`, "ci: PASS"), and 17 min 3 s at fc00114, run beside the
-  flow's synthesis and placement, against the 20 minutes it aims at.
+- CI took 22 min 2 s from a clean clone of 7ab7374 with an empty HOME
+  (`.ci/run`, "ci: PASS", runs/bench_faults.rst), 18 min 18 s at 1798dce
+  and 24 min 5 s at 6e6199b, against the 20 minutes it aims at.
 - Memory paths rest on the kit's typical-only fakeram timing views, and
   power and IR drop on the memories' assumed power, so those figures are
   estimates (sign-off's notes).
@@ -264,3 +271,9 @@ Open, and weaknesses that stand without a pending row:
   covered final `else` arms on the same lines, so those are left out too.
 - The four-state reset simulation runs on the RTL converted by Yosys, not on
   the gate netlist, whose reset logic four-state simulation cannot resolve.
+- No run applies a core reset of the specification's minimum width (reset
+  pin low for two core cycles, four reset edges in the domain) while the
+  MAC array computes. With t4_valid's clear removed, such a reset on the
+  right cycle would also leave a lane reporting an entry done, as the abort
+  does in abort_busy; this is reasoned from the RTL, not simulated
+  (runs/bench_faults.rst).
