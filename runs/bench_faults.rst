@@ -131,3 +131,38 @@ CI
 22 min 2 s, with check-bench-faults and its fault case in the source
 checks (one build of the edited RTL for both, 31 s when run alone on this
 machine), run beside the gate simulation above for its first two minutes.
+
+Sign-off with the new run
+-------------------------
+
+`make synth` at 7ab7374 (3 min 24 s), then `/usr/bin/time -v make signoff`
+at b496c15, started 12:06 UTC with nothing else running. The build folder
+held only that synthesis, whose inputs are the same at b496c15. The RTL,
+constraints and flow are those of 1232bbf, release 1.1's. The summary's
+last line was "PASS: SIGNOFF PASS and every own check passed", after
+4 h 12 min 11 s at a peak of 42.9 GB resident. The flow step took 12,752 s
+and the sign-off tool 2,379 s beside the own checks:
+
+    PASS  gatesim      24 of 24 items passed, 1367 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=1.3739e+05 cell_area_um2=17612
+      wire_length_um=7.4012e+05 power_mw=94.441 setup_slack_ns=0.016791
+      hold_slack_ns=0.005204 ...
+    SIGNOFF PASS pcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS   check-bench-faults     52 s  PASS: each of the 1 listed one-line faults fails the run named for it
+    PASS   check-bench-faults-fault 1 s PASS: the check fails on a fault that its run does not catch
+
+gatesim ran each of the 12 runs, abort_busy among them, on the synthesized
+and the final netlist, from four starts each.
+
+`make stage-table` gave the same database sha1 as the release 1.1 run
+(runs/abort_and_clocks.rst) for every stage from 1_synth to 5_3_fillcell
+and for 6_0_eco. The change stage's detailed route stopped once, after
+1,898 s, at a pin without an access point (DRT-1231 on
+u_orth/g_bank[2].u_multiplier/sum_row[19] SI). It listed the pin as the
+flow provides, and routed to 0 violations on its second attempt in
+2,003 s. 6_final.odb is therefore not the release's (sha1 716c93c0 against
+f04a3a84). Against release 1.1: setup +16.8 ps at SS (was +16.9), hold
++5.2 ps, the same cell count, SLVT share and wire length, clk_core skew
+79.4 ps at SS (was 79.0, limit 80), insertion 315.0 ps, abutment hold
++64.7 ps at FF, and the Liberty views within 0.1 ps at FF.

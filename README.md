@@ -60,7 +60,16 @@ consecutive core cycles while every unit is busy, and the project the check
 `check-bench-faults` (commit 7ab7374, runs/bench_faults.rst). A one-line
 fault, the MAC lane's t4_valid left out of the flush, passed every earlier
 run; it fails abort_busy. The RTL is unchanged. The release 1.1 sign-off run
-predates the new run: there, gatesim did not run it on either netlist.
+predates the new run. `/usr/bin/time -v make signoff` at b496c15 then
+rebuilt release 1.1's inputs (RTL, constraints and flow of 1232bbf) in one
+run from a build folder that held only their synthesis. It gave **SIGNOFF
+PASS pcu: 29 passed** with `--release`, gatesim 24 of 24 with abort_busy on
+both netlists, and every own check with its fault case passing, in 4 h 12
+min 11 s at a peak of 42.9 GB (runs/bench_faults.rst). Every database to
+6_0_eco has the release 1.1 run's sha1. The change stage's route stopped
+once at a pin without an access point and routed on its second attempt, so
+6_final differs: setup +16.8 ps at SS, clk_core skew 79.4 ps at SS. The
+figures below stay release 1.1's.
 
 ## Release 1.0.1
 
@@ -224,13 +233,14 @@ registers, resets and the orthonormality bound. signoff/pending is empty.
 
 Open, and weaknesses that stand without a pending row:
 
-- Release 1.1 was not built by one `make signoff` from an empty folder:
-  `make final` built synthesis to detailed routing at 1232bbf's inputs
-  for those stages, the change stages were run three times while they were
-  mended (c2b1084, 1232bbf), and `make signoff` then found the flow up to
-  date (runs/abort_and_clocks.rst).
-- clk_core skew at SS is 79.0 ps against the 80 ps limit in release 1.1
-  (53.9 ps in release 1.0.1): met, with 1 ps to spare.
+- Release 1.1 itself was not built by one `make signoff` from an empty
+  folder: the change stages were run three times while they were mended
+  (runs/abort_and_clocks.rst). Its inputs were built in one run at b496c15
+  after `make synth`, to SIGNOFF PASS, with the same databases to 6_0_eco
+  and another 6_final (runs/bench_faults.rst).
+- clk_core skew at SS is 79.0 ps against the 80 ps limit in release 1.1,
+  and 79.4 ps in the run at b496c15 (53.9 ps in release 1.0.1): met, with
+  under 1 ps to spare.
 - The change stage's routing stopped at scan inputs whose access points
   moved after the swaps to LVT. Taking up the old wires at the same pin of
   neighbouring flops of the same cell and orientation got past it on this
@@ -241,7 +251,9 @@ Open, and weaknesses that stand without a pending row:
   32 min, the group of view checks (check-liberty-views 37 min,
   check-views 27 min) being the longest beside the sign-off tool's 6 jobs
   (69 min). Running the view checks in more groups, or beside the finishing
-  stage, was not done.
+  stage, was not done. The run at b496c15 took 4 h 12 min after a 3 min
+  24 s synthesis (flow 3 h 33 min with the change stage's route run twice,
+  the sign-off tool 40 min), under the 5 hours (runs/bench_faults.rst).
 
 - Hold cells: 5,182 after the tree stage and 5,518 after global route, most of them on scan inputs whose launching flop
   hangs on another clock leaf. The chains are stitched before the tree is
@@ -253,7 +265,8 @@ Open, and weaknesses that stand without a pending row:
 - Detailed placement does not repeat bit for bit: two runs at the same
   inputs and thread counts differed in one inverter's orientation at
   3_5_place_dp, and so in every later database (runs/release.rst). A
-  clean run rebuilds a block that signs off, not the same bytes.
+  clean run rebuilds a block that signs off, not always the same bytes; the
+  run at b496c15 did repeat release 1.1's databases up to 6_0_eco.
 - CI took 22 min 2 s from a clean clone of 7ab7374 with an empty HOME
   (`.ci/run`, "ci: PASS", runs/bench_faults.rst), 18 min 18 s at 1798dce
   and 24 min 5 s at 6e6199b, against the 20 minutes it aims at.
