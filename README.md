@@ -229,7 +229,10 @@ check's five constant registers kept by name (runs/rtl_check.rst).
 For release 1.1, an abort with the MAC array idle (bench run
 `abort_idle`), the crossings timed with the 80 ps offset that the
 integration notes allow, and the documents' false or silent statements on
-registers, resets and the orthonormality bound. signoff/pending is empty.
+registers, resets and the orthonormality bound. After release 1.1, an
+abort at every core cycle of the tone group period while the MAC array
+computes (bench run `abort_busy`, check-bench-faults). signoff/pending is
+empty.
 
 Open, and weaknesses that stand without a pending row:
 
