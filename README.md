@@ -293,3 +293,5 @@ Open, and weaknesses that stand without a pending row:
   right cycle would also leave a lane reporting an entry done, as the abort
   does in abort_busy; this is reasoned from the RTL, not simulated
   (runs/bench_faults.rst).
+- The bench has 12 runs, the most that the sign-off tool takes, so a test
+  for a further fault must go into one of them.
