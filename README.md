@@ -270,8 +270,9 @@ Open, and weaknesses that stand without a pending row:
   3_5_place_dp, and so in every later database (runs/release.rst). A
   clean run rebuilds a block that signs off, not always the same bytes; the
   run at b496c15 did repeat release 1.1's databases up to 6_0_eco.
-- CI took 22 min 2 s from a clean clone of 7ab7374 with an empty HOME
-  (`.ci/run`, "ci: PASS", runs/bench_faults.rst), 18 min 18 s at 1798dce
+- CI took 24 min 8 s from a clean clone of dc1c7ba with an empty HOME
+  (`.ci/run`, "ci: PASS"), 22 min 2 s at 7ab7374 (runs/bench_faults.rst),
+  18 min 18 s at 1798dce
   and 24 min 5 s at 6e6199b, against the 20 minutes it aims at.
 - Memory paths rest on the kit's typical-only fakeram timing views, and
   power and IR drop on the memories' assumed power, so those figures are
